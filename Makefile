@@ -170,10 +170,12 @@ clean:
 	rm -rf $(PLATFORM_DIR) $(OUT_DIR)
 
 # clock tree and timing repair
-.PHONY: cts route final gds signoff
+.PHONY: cts grt route eco final gds signoff
 
 cts: $(OUT_DIR)/5_cts.odb
+grt: $(OUT_DIR)/5_grt.odb
 route: $(OUT_DIR)/6_route.odb
+eco: $(OUT_DIR)/6_eco.odb
 final: $(OUT_DIR)/6_final.odb
 gds: $(OUT_DIR)/6_final.gds
 
@@ -186,18 +188,39 @@ $(OUT_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/5_cts.log
 
-# routing
-ROUTE_INPUTS := flow/route.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/5_cts.odb $(LIBS_SS) $(LIBS_FF)
+# routing: global route, repair, antennas and fill, then detailed route from that database
+GRT_INPUTS := flow/grt.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/5_cts.odb $(LIBS_SS) $(LIBS_FF)
+
+$(STAMP_DIR)/grt.sha: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(OUT_DIR)/5_grt.odb: $(STAMP_DIR)/grt.sha
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/grt.tcl 2>&1 | tee $(LOG_DIR)/5_grt.log
+
+# The detailed router runs at its own pinned thread count.
+ROUTE_THREADS := 8
+ROUTE_INPUTS := flow/route.tcl $(OUT_DIR)/5_grt.odb
 
 $(STAMP_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(OUT_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
+
+# repair of the last violations on the routed database, passed through when there are none
+ECO_INPUTS := flow/eco.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(LIBS_SS) $(LIBS_FF)
+
+$(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(OUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
+	@mkdir -p $(LOG_DIR)
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log
 
 # final views and timing
-FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(LIBS_SS) $(LIBS_FF)
+FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/6_eco.odb $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))

@@ -3,8 +3,8 @@ PYTHON_EXE ?= python3
 CHECK_ODB ?= $(OUT_DIR)/6_final.odb
 FLOORPLAN_ODB ?= $(OUT_DIR)/2_floorplan.odb
 CHECK_GDS ?= $(OUT_DIR)/6_final.gds
-XPROP_NETLISTS ?= $(OUT_DIR)/1_synth.v
-SCAN_NETLIST ?= $(OUT_DIR)/4_place.v
+XPROP_NETLISTS ?= $(OUT_DIR)/1_synth.v $(OUT_DIR)/6_final.v
+SCAN_NETLIST ?= $(OUT_DIR)/6_final.v
 SCAN_CHAINS ?= $(OUT_DIR)/scan_chains.txt
 BAD_DIR := build/checks/bad
 

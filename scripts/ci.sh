@@ -33,7 +33,7 @@ verdict() {
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step function verdict build/ci/function.txt signoff run signoff/sse.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step function verdict build/ci/function.txt signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 step flow make place
 step flow_bad_input make check-place-bad
 step early verdict build/ci/early.txt signoff run signoff/sse.toml --early build/sse/4_place.odb --out build/ci/signoff_early

@@ -43,3 +43,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_compare.u_return.rd_flush", "u_compare.u_return.rd_gray", "u_compare.u_return.wr_flush", "u_compare.u_return.wr_gray", "u_ingress.u_fifo.rd_flush", "u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.wr_flush", "u_ingress.u_fifo.wr_gray", "u_link_regs.ring_ack", "u_regs.ring_ack", "u_ring.core_req", "u_ring.link_req"]
+reason = "Gray pointers and flush flags of the two-clock FIFOs, and the toggle handshakes of the register ring, each through a two-flop sse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_first", "u_core_reset.stage_last"]
+reason = "reset port, asserted asynchronously and released through the two-flop reset synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.stage_first", "u_link_reset.stage_last"]
+reason = "reset port, asserted asynchronously and released through the two-flop reset synchronizer of the link domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_first", "u_ring_reset.stage_last"]
+reason = "reset port, asserted asynchronously and released through the two-flop reset synchronizer of the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.side_column", "u_compare.u_return.side_column"]
+to = ["u_ingress.u_fifo.rd_side", "u_compare.u_return.rd_side"]
+reason = "FIFO side bits held in write-side flops and read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.word"]
+reason = "ring request word held from the request toggle until its acknowledge, and taken in the core and link domains only behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_regs.ring_read_data", "u_regs.ring_read_data"]
+to = ["u_ring.word"]
+reason = "read data held from the acknowledge toggle, and taken in the ring domain only behind the synchronized acknowledge"

@@ -1,0 +1,146 @@
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+define_corners ss ff
+foreach lib $::env(LIBS_SS) {
+    read_liberty -corner ss $lib
+}
+foreach lib $::env(LIBS_FF) {
+    read_liberty -corner ff $lib
+}
+read_db $out/6_route.odb
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# parasitics of the routed block, read into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/6_eco_start.spef
+read_spef -corner ss $out/6_eco_start.spef
+read_spef -corner ff $out/6_eco_start.spef
+
+# Setup is judged in the functional mode and hold with the shift paths, as in the earlier
+# repair stages, so the test pins stay free here.
+set ::flow_test_pins_free 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set test_pins [get_ports {scan_en test_mode}]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R}
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+
+proc worst {delay} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return 0.0
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set_case_analysis 0 $test_pins
+set setup_start [worst max]
+unset_case_analysis $test_pins
+set hold_start [worst min]
+puts [format "eco: start setup %.1f ps hold %.1f ps" $setup_start $hold_start]
+
+# The stage passes the database through unchanged when the routed block meets both checks.
+if {$setup_start >= 0.0 && $hold_start >= 0.0} {
+    puts "eco: no violations, database unchanged"
+    write_db $out/6_eco.odb
+    exit
+}
+
+# connections and places before the edit
+set before_pins [dict create]
+set before_places [dict create]
+foreach net [$block getNets] {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    dict set before_pins [$net getName] [lsort $pins]
+}
+foreach inst [$block getInsts] {
+    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+
+# repair
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
+set_case_analysis 0 $test_pins
+repair_timing -setup -setup_margin 2 -max_passes 50
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin 2
+
+# Unchanged cells are locked, so that legalization moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before_places $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or whose cells moved lose their wires and are routed again.
+set dirty {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins {}
+    set moved 0
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+        set name [$inst getName]
+        if {![dict exists $before_places $name] || [lindex [dict get $before_places $name] 0] ne [$inst getLocation]
+            || [lindex [dict get $before_places $name] 1] ne [[$inst getMaster] getName]} {
+            set moved 1
+        }
+    }
+    set name [$net getName]
+    if {$moved || ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $pins]} {
+        lappend dirty $net
+    }
+}
+foreach net $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $dirty] nets to route again"
+global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
+
+# fill and route
+set fillers {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+check_placement -verbose
+detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter 30 -verbose 1
+set violations 0
+if {[file exists $out/reports/6_eco_drc.rpt]} {
+    set channel [open $out/reports/6_eco_drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "eco: detailed route violations $violations"
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $out/6_eco.odb

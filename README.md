@@ -46,7 +46,7 @@ plus a turnaround of 4: 128 / 132 = 0.969 beats per cycle. Sixteen tags would gi
 
 The test command is `bash .ci/run` (`make ci`). It runs, from a clean checkout:
 
-1. `signoff run signoff/sse.toml --only lock,design,bench,mutants`,
+1. `signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage`,
 2. the flow through detailed placement (`make place`: platform copy, synthesis,
    floorplan, power grid, placement with scan), which stops on an unconstrained endpoint,
    an unmatched constraint, an illegal macro or an unconnected supply,
