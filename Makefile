@@ -242,10 +242,36 @@ $(OUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --top sse_top --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 	$(PYTHON_EXE) scripts/gds_layers.py $@
 
-# sign-off, then the checks that sign-off does not make; every step runs, and any failure fails the target
-OWN_CHECKS := check-xprop check-scan check-vt check-grid check-gds check-pins check-util
+# hand-off views: the abstract and one timing model per corner, each corner in a session of its own
+.PHONY: views check-views
 
-signoff: gds
+VIEWS_DIR := $(OUT_DIR)/views
+VIEWS_SOURCES := flow/views.tcl constraints/func.sdc
+VIEWS_INPUTS := $(VIEWS_SOURCES) $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.spef
+
+views: $(VIEWS_DIR)/sse_top.lef $(VIEWS_DIR)/sse_top_ss.lib $(VIEWS_DIR)/sse_top_ff.lib
+
+$(STAMP_DIR)/views_ss.sha: $(VIEWS_SOURCES) $(OUT_DIR)/6_final.odb $(LIBS_SS) FORCE
+	$(call stamp,$(VIEWS_INPUTS) $(LIBS_SS))
+
+$(STAMP_DIR)/views_ff.sha: $(VIEWS_SOURCES) $(OUT_DIR)/6_final.odb $(LIBS_FF) FORCE
+	$(call stamp,$(VIEWS_INPUTS) $(LIBS_FF))
+
+$(VIEWS_DIR)/sse_top.lef $(VIEWS_DIR)/sse_top_ss.lib &: $(STAMP_DIR)/views_ss.sha
+	@mkdir -p $(LOG_DIR)
+	VIEWS_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_ss.log
+
+$(VIEWS_DIR)/sse_top_ff.lib: $(STAMP_DIR)/views_ff.sha
+	@mkdir -p $(LOG_DIR)
+	VIEWS_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_ff.log
+
+check-views:
+	python3 scripts/views_check.py $(OUT_DIR)/6_final.odb $(VIEWS_DIR)/sse_top.lef $(VIEWS_DIR)/sse_top_ss.lib $(VIEWS_DIR)/sse_top_ff.lib
+
+# sign-off, then the checks that sign-off does not make; every step runs, and any failure fails the target
+OWN_CHECKS := check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-views
+
+signoff: gds views
 	@mkdir -p $(LOG_DIR)
 	status=0; \
 	signoff run signoff/sse.toml 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \

@@ -29,7 +29,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
 proc worst {delay} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1]
+    set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
     if {[llength $paths] == 0} {
         return 0.0
     }
@@ -70,6 +70,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+# A database read from disk holds no global routes, and an incremental route needs them,
+# so the guides are made again first. Nets that keep their wires keep them.
+global_route
 global_route -start_incremental
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 2 -max_passes 50

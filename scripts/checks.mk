@@ -6,9 +6,10 @@ CHECK_GDS ?= $(OUT_DIR)/6_final.gds
 XPROP_NETLISTS ?= $(OUT_DIR)/1_synth.v $(OUT_DIR)/6_final.v
 SCAN_NETLIST ?= $(OUT_DIR)/6_final.v
 SCAN_CHAINS ?= $(OUT_DIR)/scan_chains.txt
+LATENCY_NETLISTS ?= $(OUT_DIR)/1_synth.v $(OUT_DIR)/6_final.v
 BAD_DIR := build/checks/bad
 
-.PHONY: check-xprop check-scan check-vt check-grid check-gds check-pins check-util check-own-bad
+.PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-own-bad
 
 check-xprop:
 	status=0; \
@@ -18,6 +19,12 @@ check-xprop:
 
 check-scan:
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+check-latency:
+	status=0; \
+	scripts/latency_check.sh || status=1; \
+	for netlist in $(LATENCY_NETLISTS); do scripts/latency_check.sh $$netlist || status=1; done; \
+	exit $$status
 
 check-vt:
 	python3 scripts/vt_mix.py $(CHECK_ODB)
@@ -48,6 +55,10 @@ check-own-bad:
 	@echo "not a netlist" > $(BAD_DIR)/unreadable.v
 	@$(call expect_exit,xprop_unreset,1,scripts/xcheck.sh --case tests/cases/xcheck_unreset_top.sv)
 	@$(call expect_exit,scan_cut,1,scripts/scan_shift.sh --cut $(SCAN_NETLIST) $(SCAN_CHAINS),failing_chains 2 of)
+	@$(call expect_exit,latency_compare,1,scripts/latency_check.sh --bad $(SCAN_NETLIST),take to fail flag 7 cycles)
+	@$(call expect_exit,latency_rtl,1,scripts/latency_check.sh --bad,Assertion failed in sse_tb.dut.u_compare)
+	@$(call expect_exit,latency_head,1,scripts/latency_check.sh --bad-head,Assertion failed in sse_tb.dut.u_rob)
+	@$(call expect_exit,latency_unreadable,2,scripts/latency_check.sh $(BAD_DIR)/unreadable.v)
 	@$(call expect_exit,vt_slvt,1,python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v)
 	@$(call expect_exit,vt_unreadable,2,python3 scripts/vt_mix.py $(BAD_DIR)/unreadable.v)
 	@$(call expect_exit,vt_unreadable_odb,2,python3 scripts/vt_mix.py $(BAD_DIR)/unreadable.odb)

@@ -1,0 +1,108 @@
+set out $::env(OUT_DIR)
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$out/views"}]
+set corner $::env(VIEWS_CORNER)
+set_thread_count $::env(THREADS)
+file mkdir $views
+
+# one corner per session
+# A session reads the Liberty of its own corner only. With both corners loaded, the fast
+# model is written with the slow clock-to-output, which hides hold misses at the top level.
+switch $corner {
+    ss {
+        set libs $::env(LIBS_SS)
+    }
+    ff {
+        set libs $::env(LIBS_FF)
+    }
+    default {
+        error "views: VIEWS_CORNER is '$corner', ss or ff expected"
+    }
+}
+define_corners $corner
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $out/6_final.odb
+
+# abstract
+# The abstract does not depend on the corner and is written by the slow session only.
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/sse_top.lef
+}
+
+# parasitics
+# VIEWS_PLACEMENT_ESTIMATE stands in for the extracted SPEF on a database that has none. It
+# is meant for trying the script out, and views written with it are not for hand-off.
+if {[info exists ::env(VIEWS_PLACEMENT_ESTIMATE)] && $::env(VIEWS_PLACEMENT_ESTIMATE)} {
+    puts "views: parasitics estimated from placement, not for hand-off"
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $out/6_final.spef
+}
+
+# constraints without driving cells
+# The model adds the driving cell of the clock port into every arc, and OpenSTA has neither
+# an unset command for a driving cell nor a set_drive that overrides one. The views
+# therefore read a copy of the constraints with every set_driving_cell command left out.
+set channel [open constraints/func.sdc r]
+set kept {}
+set dropped 0
+set continued 0
+foreach line [split [read $channel] \n] {
+    if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
+        set continued [regexp {\\$} $line]
+        incr dropped
+    } else {
+        lappend kept $line
+    }
+}
+close $channel
+if {[string match *set_driving_cell* [join $kept \n]]} {
+    error "views: a set_driving_cell in constraints/func.sdc is not on a line of its own"
+}
+set sdc $views/run/func_$corner.sdc
+file mkdir [file dirname $sdc]
+set channel [open $sdc w]
+puts -nonewline $channel [join $kept \n]
+close $channel
+puts "views: $dropped set_driving_cell lines left out of $sdc"
+
+set ::flow_test_pins_free 0
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# timing model
+set lib $views/sse_top_$corner.lib
+write_timing_model -library_name sse_top_$corner -cell_name sse_top $lib
+
+# supply pins
+# The timing model lists the supply ports as signal inputs. They are rewritten as pg_pin
+# groups with a voltage map at the library's nominal voltage, as in the kit's libraries.
+set channel [open $lib r]
+set text [read $channel]
+close $channel
+if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text line voltage]} {
+    error "views: $lib has no nominal voltage"
+}
+set maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    set level [expr {$type eq "POWER" ? $voltage : 0}]
+    append maps "  voltage_map ($name, $level);\n"
+    set group "pg_pin(\"$name\") {\n      pg_type : $pg_type;\n      voltage_name : \"$name\";\n    }"
+    if {![regsub "pin\\(\"$name\"\\) \\{\[^{}\]*\\}" $text $group text]} {
+        error "views: $lib has no pin $name"
+    }
+}
+set at [expr {[string first $line $text] + [string length $line]}]
+set text "[string range $text 0 [expr {$at - 1}]]$maps[string range $text $at end]"
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
+puts "views: wrote $lib"
