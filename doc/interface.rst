@@ -41,7 +41,10 @@ Ports
 -----
 
 All ports are sampled or driven by registers on the rising edge of their clock. A
-transfer on a valid and ready pair takes place on an edge at which both are high.
+transfer on a valid and ready pair takes place on an edge at which both are high. The two
+ready outputs ``phy_rx_ready`` and ``ring_in_ready`` are also gated with the synchronized
+reset of their domain, because the reset clears their registers one edge after it takes
+effect, and a transfer at that edge would be lost.
 
 .. list-table::
    :header-rows: 1

@@ -50,15 +50,21 @@ module sse_ingress (
   logic [255:0] rd_data;
   logic         rd_sop;
   logic         rd_take;
+  logic         rx_ready_held;
+
+  // The synchronized reset clears the ready register one edge after it falls, so the output
+  // is also gated with it. Otherwise a beat could be taken at an edge at which the link
+  // side is already in reset, and lost.
+  assign phy_rx_ready = rx_ready_held && link_rst_n;
 
   // PHY input registers
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
       rx_valid <= 1'b0;
-      phy_rx_ready <= 1'b0;
+      rx_ready_held <= 1'b0;
     end else begin
       rx_valid <= phy_rx_valid && phy_rx_ready;
-      phy_rx_ready <= !wr_flushing && (wr_free >= READY_FREE);
+      rx_ready_held <= !wr_flushing && (wr_free >= READY_FREE);
     end
   end
 

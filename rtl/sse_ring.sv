@@ -32,6 +32,7 @@ module sse_ring (
   localparam logic [7:0] BLOCK_RING = 8'h02;
 
   state_t      state;
+  logic        in_ready_held;
   logic [63:0] word;
   logic [31:0] scratch;
   logic        core_ack_seen;
@@ -69,13 +70,18 @@ module sse_ring (
   assign request_write = is_write;
   assign request_write_data = word[15:0];
 
+  // The synchronized reset clears the ready register one edge after it falls, so the output
+  // is also gated with it. Otherwise a request could be taken at an edge at which the node
+  // is already in reset, and lost.
+  assign ring_in_ready = in_ready_held && rst_n;
+
   // node control
   // a request to a core or link register waits until the previous handshake with that domain
   // has ended, so an acknowledge still up from before a ring reset is never taken for a new one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= EMPTY;
-      ring_in_ready <= 1'b0;
+      in_ready_held <= 1'b0;
       ring_out_valid <= 1'b0;
       core_req <= 1'b0;
       link_req <= 1'b0;
@@ -84,7 +90,7 @@ module sse_ring (
       case (state)
         EMPTY: begin
           if (ring_in_valid && ring_in_ready) begin
-            ring_in_ready <= 1'b0;
+            in_ready_held <= 1'b0;
             if (own_request) begin
               state <= EXECUTE;
             end else begin
@@ -92,7 +98,7 @@ module sse_ring (
               state <= SEND;
             end
           end else begin
-            ring_in_ready <= 1'b1;
+            in_ready_held <= 1'b1;
           end
         end
         EXECUTE: begin
@@ -125,7 +131,7 @@ module sse_ring (
         SEND: begin
           if (ring_out_ready) begin
             ring_out_valid <= 1'b0;
-            ring_in_ready <= 1'b1;
+            in_ready_held <= 1'b1;
             state <= EMPTY;
           end
         end

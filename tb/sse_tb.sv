@@ -1226,7 +1226,12 @@ module sse_tb;
 
     // ring reset with a read in the node, and a read held at ring_in through the reset
     scratch_id = ring_post(ring_word(RING_READ, 0, REG_RING_SCRATCH, {$urandom}));
-    while (ring_send.size() != 0) @(posedge ring_clk);
+    while (ring_send.size() != 0) @(negedge ring_clk);
+
+    // the reset falls away from a ring_clk edge, because an edge and a blocking write in one
+    // time step leave it to the simulator whether the synchronizer sees the port at that edge
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
     ring_rst_n = 1'b0;
     ring_assert_time = $realtime;
     model.scratch = '0;
