@@ -8,7 +8,7 @@ expected data under the care mask, logs the failures and returns the responses o
 selected tile to the tester. Control and status registers are reached over the register
 ring. This document gives everything that is seen at the ports and registers.
 
-The RTL is frozen at commit 9df9b45, and this specification describes that RTL. After the
+The RTL is frozen at commit 00aad90, and this specification describes that RTL. After the
 freeze an RTL change needs a reason from a report, a review finding or a failing test, and
 the change and its reason are entered in the run records.
 

@@ -16,6 +16,12 @@ sign-off run are the next work, and every check that needs them is listed as ope
 `signoff/pending`. The sign-off command reads
 one list of open items only, so `tb/pending` is not kept and its items stand there too.
 
+## RTL freeze
+
+The RTL is frozen at commit 00aad90 (`rtl/` and `design.json`). After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test, and the run
+records give the change and its reason.
+
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit, run | State |
