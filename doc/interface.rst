@@ -35,7 +35,10 @@ The clocks are mutually asynchronous. Each domain has an active-low reset port
 (``core_rst_n``, ``link_rst_n``, ``ring_rst_n``) that may be asserted and released at any
 time, independently of the other two. Each reset is synchronized in its own domain, so a
 domain leaves reset two to three of its own clock edges after its port is released. What
-a reset of one domain alone does is given in `Reset of one domain`_.
+a reset of one domain alone does is given in `Reset of one domain`_. With ``test_mode``
+high, each reset port drives its domain directly, without the synchronizer. The core and
+link clocks may stop while the ring clock runs, and a register access to a domain whose
+clock is stopped waits until the clock runs again.
 
 Ports
 -----

@@ -118,7 +118,10 @@ module sse_tb;
     if (test_name != "workload") ring_period = 10.03;
   end
 
-  // clocks, each with its own start phase
+  // clocks, each with its own start phase; a case may stop the core or link clock while it is low
+  bit core_clock_stopped = 1'b0;
+  bit link_clock_stopped = 1'b0;
+
   initial begin
     int high_ps;
     int low_ps;
@@ -126,6 +129,7 @@ module sse_tb;
     high_ps = int'(core_period * 1000.0) / 2;
     low_ps = int'(core_period * 1000.0) - high_ps;
     forever begin
+      wait (!core_clock_stopped);
       core_clk = 1'b1;
       #(high_ps / 1000.0);
       core_clk = 1'b0;
@@ -136,6 +140,7 @@ module sse_tb;
   initial begin
     #0.610;
     forever begin
+      wait (!link_clock_stopped);
       link_clk = 1'b1;
       #(link_period / 2.0);
       link_clk = 1'b0;
@@ -928,14 +933,23 @@ module sse_tb;
     reg_write(REG_CONTROL, {30'b0, return_enable, 1'b1});
   endtask
 
+  // Every reset port changes a set part of a period after an edge of its own clock. In the time
+  // step of the edge the simulator may let the synchronizer see the port at that edge or the
+  // next, and a netlist with a buffered clock can then differ from the RTL.
   task automatic power_up();
-    #(20.3);
+    #20.0;
+    @(posedge core_clk);
+    #(core_period * 0.37);
     core_rst_n = 1'b1;
     core_release_time = $realtime;
-    #(3.1);
+    #2.0;
+    @(posedge link_clk);
+    #(link_period * 0.29);
     link_rst_n = 1'b1;
     link_release_time = $realtime;
-    #(17.7);
+    #10.0;
+    @(posedge ring_clk);
+    #(ring_period * 0.41);
     ring_rst_n = 1'b1;
     ring_release_time = $realtime;
     wait_core(8);
@@ -975,6 +989,9 @@ module sse_tb;
     late_credits = fab.credits;
     rx_enable = 1'b0;
     credit_enable = 1'b0;
+
+    // callers come at a core edge or just after it
+    #(core_period * 0.3);
     core_rst_n = 1'b0;
     core_assert_time = $realtime;
     model.core_reset();
@@ -1198,6 +1215,7 @@ module sse_tb;
 
     // link reset in the middle of a packet: both FIFOs flush, and a link register read waits
     while (rx_transfers < 3 * 14 + 6) @(posedge link_clk);
+    #(link_period * 0.3);
     link_assert();
     repeat (8) @(posedge link_clk);
     status_id = ring_post(ring_word(RING_READ, 0, REG_STATUS, {$urandom}));
@@ -1220,6 +1238,7 @@ module sse_tb;
       waited++;
     end
     if (tx_transfers < start_count + 6) fail("the return stream did not resume after the link reset");
+    #(link_period * 0.3);
     link_assert();
     repeat (25) @(posedge link_clk);
     link_release();
@@ -1251,6 +1270,126 @@ module sse_tb;
     wait_idle(100, 40000);
     check_registers("after the link and ring resets");
     check_log();
+
+    // resets in test mode, then a ring reset in a handshake with each domain
+    resets_in_test_mode();
+    send_pattern(mask, 60);
+    wait_idle(100, 20000);
+    ring_reset_in_handshake(1'b0);
+    ring_reset_in_handshake(1'b1);
+    check_registers("after the ring resets in a handshake");
+  endtask
+
+  // In test mode the reset ports drive the domains without their synchronizers, so the ready
+  // outputs that are gated with the reset fall with the port, with no clock edge between.
+  task automatic resets_in_test_mode();
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    test_mode = 1'b1;
+
+    // ring
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    if (ring_in_ready !== 1'b1) fail("ring_in_ready low in an idle ring node before the reset in test mode");
+    ring_rst_n = 1'b0;
+    ring_assert_time = $realtime;
+    model.scratch = '0;
+    #(ring_period * 0.1);
+    if (ring_in_ready !== 1'b0) fail("ring_in_ready high after ring_rst_n fell in test mode");
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.41);
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+
+    // link
+    @(posedge link_clk);
+    #(link_period * 0.3);
+    if (phy_rx_ready !== 1'b1) fail("phy_rx_ready low on an idle test port before the reset in test mode");
+    link_assert();
+    #(link_period * 0.1);
+    if (phy_rx_ready !== 1'b0) fail("phy_rx_ready high after link_rst_n fell in test mode");
+    repeat (8) @(posedge link_clk);
+    link_release();
+
+    // Test mode ends only after both synchronizers have taken the released ports. A functional
+    // reset of both domains follows, so that the rest of the run starts from the usual state.
+    repeat (3) @(posedge ring_clk);
+    #(ring_period * 0.3);
+    test_mode = 1'b0;
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b0;
+    ring_assert_time = $realtime;
+    @(posedge link_clk);
+    #(link_period * 0.3);
+    link_assert();
+    repeat (8) @(posedge link_clk);
+    link_release();
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.41);
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+    reg_expect(REG_RING_SCRATCH, 32'h0, "RING_SCRATCH after the resets in test mode");
+  endtask
+
+  // A ring reset meets the node while it waits for a register of the core or link domain, and
+  // that domain's clock stops after its acknowledge has risen. The next request to the domain
+  // finds the old acknowledge still up, and once the clock runs again it must be served with
+  // its own data.
+  task automatic ring_reset_in_handshake(bit link_side);
+    int lost_address;
+    int next_address;
+    int next_id;
+    int losses;
+    bit lost;
+    logic [31:0] expected;
+    lost_address = link_side ? REG_LINK_TX_BEATS : REG_TIMEOUT;
+    next_address = link_side ? REG_LINK_RX_BEATS : REG_RETURN_TILE;
+    model.settle();
+    expected = model.reg_value(next_address);
+    if (expected === model.reg_value(lost_address)) begin
+      fail($sformatf("registers %03h and %03h hold the same value, so a stale read would pass", lost_address, next_address));
+    end
+    losses = ring_losses;
+
+    // the reset falls in the ring cycle after the request went out to the domain
+    void'(ring_post(ring_word(RING_READ, 0, lost_address, {$urandom})));
+    while (ring_send.size() != 0) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b0;
+    ring_assert_time = $realtime;
+    model.scratch = '0;
+    ring_loss_pending = 1'b1;
+
+    // The domain acknowledges three of its edges after the request rose, and its clock stops a
+    // few edges later, before the ring node has seen the acknowledge.
+    if (link_side) begin
+      repeat (4) @(posedge link_clk);
+      link_clock_stopped = 1'b1;
+    end else begin
+      repeat (4) @(posedge core_clk);
+      core_clock_stopped = 1'b1;
+    end
+    next_id = ring_post(ring_word(RING_READ, 0, next_address, {$urandom}));
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.41);
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+
+    // the node takes the next request and waits until the old acknowledge falls
+    repeat (12) @(posedge ring_clk);
+    #(ring_period * 0.3);
+    core_clock_stopped = 1'b0;
+    link_clock_stopped = 1'b0;
+    ring_wait(next_id, lost);
+    if (lost) begin
+      fail($sformatf("register %03h read after a ring reset in a handshake was lost", next_address));
+    end else if (ring_result[next_id] !== expected) begin
+      fail($sformatf("register %03h read after a ring reset in a handshake gives %h, expected %h", next_address, ring_result[next_id], expected));
+    end
+    ring_result.delete(next_id);
+    if (ring_losses - losses > 1) fail($sformatf("%0d ring requests lost in one ring reset", ring_losses - losses));
   endtask
 
   task automatic run_packets();
@@ -1805,6 +1944,7 @@ module sse_tb;
   // a quiet core reset, so that every case starts from tag 0 and slot 0
   task automatic fresh_session(int credit_init, int timeout, int return_tile, bit return_enable);
     wait_core(20);
+    #(core_period * 0.3);
     core_rst_n = 1'b0;
     core_assert_time = $realtime;
     model.core_reset();
