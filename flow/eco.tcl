@@ -18,6 +18,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_eco_start.spef
 read_spef -corner ss $out/6_eco_start.spef
 read_spef -corner ff $out/6_eco_start.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # Setup is judged in the functional mode and hold with the shift paths, as in the earlier
 # repair stages, so the test pins stay free here.
