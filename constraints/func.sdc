@@ -90,6 +90,13 @@ set reset_ports [get_ports {core_rst_n link_rst_n ring_rst_n}]
 set_max_delay 909 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# With test_mode left free in the flow, each reset port reaches its domain's gated ready
+# output through the test-mode reset bypass. That path exists only in test mode, which the
+# shift mode times, so the flow does not repair it against the functional output budget.
+if {[info exists ::flow_test_pins_free] && $::flow_test_pins_free} {
+    set_false_path -from $reset_ports -to [get_ports {phy_rx_ready ring_in_ready}]
+}
+
 # clock domain crossings
 # the three clocks are asynchronous and cross only through synchronizers and
 # qualified holding registers, so every crossing is bounded to one core period

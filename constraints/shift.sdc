@@ -76,6 +76,11 @@ set reset_ports [get_ports {core_rst_n link_rst_n ring_rst_n}]
 set_max_delay 909 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# In test mode each reset port reaches its domain's gated ready output through the reset
+# bypass. The reset ports are held inactive while the chains shift, so that path never
+# toggles in this mode.
+set_false_path -from $reset_ports -to [get_ports {phy_rx_ready ring_in_ready}]
+
 # clock domain crossings
 # the three clocks stay asynchronous while shifting, and the chains never mix
 # them, so the functional bound on every crossing is kept

@@ -54,14 +54,15 @@ report_worst_slack -min
 # repair on global route parasitics
 # Setup is repaired in the functional mode and hold with the shift paths, as in the tree
 # stage. Rerouting the repaired nets moves the slack again (-36 ps after one round), so a
-# second round follows.
+# second round follows. Detailed routing then cost 21 ps of setup and 7.6 ps of hold on
+# the first routed block, so the margins cover that.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set_case_analysis 0 $test_pins
     repair_design
-    repair_timing -setup -setup_margin 5 -max_passes 50
+    repair_timing -setup -setup_margin 25 -max_passes 50
     unset_case_analysis $test_pins
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
     detailed_placement
     if {[catch {global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion_repair.rpt} message]} {
         write_db $out/5_route_congested.odb
