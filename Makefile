@@ -141,7 +141,7 @@ $(TAGS16_DIR)/cells.txt: $(TAGS16_DIR)/stamps/synth.sha
 
 # floorplan and scan targets
 PYTHON_EXE ?= python3
-.PHONY: check-targets check-targets-bad picture
+.PHONY: check-targets check-targets-bad picture picture-routed
 
 check-targets:
 	@mkdir -p $(LOG_DIR)
@@ -155,6 +155,9 @@ check-targets-bad:
 
 picture:
 	$(PYTHON_EXE) scripts/picture.py --odb $(OUT_DIR)/4_place.odb --out runs/layout.png
+
+picture-routed:
+	$(PYTHON_EXE) scripts/picture_gds.py $(OUT_DIR)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/routed.png
 
 # models, outside ci
 model:

@@ -67,3 +67,21 @@ Runs
      - not run
      - not run
      - not measured
+   * - :doc:`06_routing`
+     - 084185c and 6c00438, RTL 9df9b45
+     - detailed route, no markers; ECO stopped
+     - -16.1 ps (extracted)
+     - -26.2 ps
+     - -2.6 ps
+     - 0
+     - 0 router markers
+     - 9,666
+   * - :doc:`07_first_signoff`
+     - 6c00438, RTL 9df9b45
+     - GDS and full sign-off run, verdict open
+     - -16.1 ps
+     - -26.2 ps
+     - -2.6 ps
+     - 0
+     - 0 (258 rules)
+     - 9,666

@@ -8,13 +8,16 @@ tile's responses to the tester. It is one flat block, `sse_top`, in ASAP7 with t
 stack cut at M7: about 60,000 cells, 22 SRAM macros, a core clock of 1.1 GHz, a link
 clock of 1.0 GHz from the PHY and a 100 MHz register ring.
 
-![Placed block: ring and test pins west, PHY south, fabric north; macros green with their pin side red](runs/layout.png)
+![Routed block: M2 and M3 dark, M4 blue, M5 green, M6 orange, M7 red; the macros show as their pins and the grid over them](runs/routed.png)
 
-The block is **not signed off**. It has been taken through synthesis and placement at
-full size, and clock trees have been built on the placed block. Routing, GDS and the full
-sign-off run are the next work, and every check that needs them is listed as open in
-`signoff/pending`. The sign-off command reads
-one list of open items only, so `tb/pending` is not kept and its items stand there too.
+The block is **not signed off**. The full-size block of RTL 9df9b45 has been routed with
+no router marker and streamed to GDS, and the full sign-off run on it ends open: DRC,
+LVS, IR drop, equivalence, crossings and the RTL comparison pass, while setup and hold
+miss by 16.1 ps and 2.6 ps, four pins and two clock pins miss their slew limits, and one
+bench run fails on the final netlist because of a fault in the ring node's reset. That
+fault is fixed in 00aad90, which is not yet routed. Every miss stands in
+`signoff/pending` with its figure. The sign-off command reads one list of open items
+only, so `tb/pending` is not kept and its items stand there too.
 
 ## RTL freeze
 
@@ -24,29 +27,37 @@ records give the change and its reason.
 
 ## Targets and measured results
 
+Figures marked 07 come from `runs/07_first_signoff.rst`: the full sign-off run on the
+routed block of RTL 9df9b45 with the flow of 6c00438.
+
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | c3af45d, bench run `workload` | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 99.3%; 30 of 30 and 20 of 20 (24 of 30 in a second draw) | c3af45d, runs/04_bench_and_mutants.rst | met for the default draw |
-| fail flag after the take | at most 8 core cycles | 6 cycles, asserted in every bench run | c3af45d, bench | met on RTL |
-| head check | one cycle | asserted in every bench run | c3af45d, bench | met on RTL |
-| core_clk 909 ps, SS, 5% OCV, 3% uncertainty | WNS >= 0 | +1.2 ps at placement, ideal clocks | c112717, runs/03_placement_repair.rst | open: not routed |
-| link_clk 1000 ps | WNS >= 0 | +121.2 ps at placement | c112717, runs/03_placement_repair.rst | open: not routed |
-| ring_clk 10 ns | WNS >= 0 | +574.2 ps at placement | c112717, runs/03_placement_repair.rst | open: not routed |
-| setup after the clock tree, SS | WNS >= 0 | +9.4 ps after repair, SS and FF in one session | efa3f5c, runs/05_clock_tree.rst | open: not routed, not a sign-off figure |
-| hold at SS and FF, 8 ps | >= 0 | +2.0 ps after 2,708 hold buffers, both corners in one session | efa3f5c, runs/05_clock_tree.rst | open: not routed, corners not timed alone |
-| cells | about 50,000, at most 100,000 | 60,173 synthesized (55,326 at 16 tags) | 9df9b45, runs/01_trial_synthesis.rst | within the limit, 20% over the estimate |
-| outline | 4:1 strip at 48% starting utilization | 345.6 x 86.4 um core, 48.4% (52.1% placed) | c112717, `make check-targets` | met |
-| pin sides and order | committed pin order | 1,242 pins, none out of order | c112717, `make check-pins` on the placed database | met |
-| power grid on M6 and M7 | at most 30% of tracks each | 15.5% and 12.4% | c112717, `make check-grid` on the placed database | met |
-| SLVT cells | at most 25% | 0.1% at placement | c112717, `make check-vt` on the placed database | open until the final netlist |
-| layers | nothing on M8, M9, V7, V8 | platform copy ends at M7 (V9 and Pad, which only join M9, are dropped too) | c112717, `make check-targets` | open: no GDS yet |
-| static IR drop | at most 3% per rail | not run | | open |
-| scan | 16 chains, one domain each, at most 1,024 flops | 13 core chains of 772 to 773, 2 link of 536 and 537, 1 ring of 110 | c112717, `make check-targets`; `make check-scan` shifts 3,208 bits through all 16 chains of the placed netlist | met on the placed netlist |
-| modes func and shift, port budgets, crossings bounded | locked limits | early sign-off passes lock, placement, sdc, constrained, exceptions | c112717, `signoff run --early build/sse/4_place.odb` | met before routing |
+| compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | 1a7085e, bench run `workload` | met on RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100% (413 of 413 branches); 30 of 30 and 20 of 20 (24 of 30 in a second draw of c3af45d) | 1a7085e, `signoff --only lock,design,bench,coverage,mutants` | met for the default draw |
+| bench on the netlists (gatesim) | every run on the synthesized and final netlist | 23 of 24; `reset_link` fails on the final netlist of 9df9b45 | 6c00438, 07 | open: fixed in 00aad90, not routed |
+| fail flag after the take | at most 8 core cycles | 6 cycles for every take, on RTL, 1_synth.v and 6_final.v | 6c00438, 07, `make check-latency` | met on the netlists of 9df9b45 |
+| head check | one cycle | asserted on RTL; netlist traces equal to RTL, 4,570 back-to-back takes | 6c00438, 07, `make check-latency` | met on the netlists of 9df9b45 |
+| core_clk 909 ps, SS, 5% OCV | setup >= 0 | -16.1 ps, 5 endpoints | 6c00438, 07 | open |
+| link_clk 1000 ps, ring_clk 10 ns | setup >= 0 | +96.8 ps and +5.2 ns (flow extraction) | 6c00438, runs/06_routing.rst | met |
+| hold, SS and FF | >= 0 | -2.6 ps at FF, 8 endpoints | 6c00438, 07 | open |
+| slew and clock slew | 0.32 ns; 60 ps on clocks | 4 pins up to 0.333 ns; 2 clock pins at 71.5 ps (TT) | 6c00438, 07 | open |
+| port skew | locked limits | core 40.1 of 45.5 ps, link 43.6 of 50 ps | 6c00438, 07 | met |
+| cells | about 50,000, at most 100,000 | 60,151 synthesized, 55,370 logic cells; 68,755 placed with buffers | 6c00438, 07 | within the limit, 20% over the estimate |
+| outline | 4:1 strip at 48% starting utilization | die 349.92 x 90.72 um (31,745 um2), core 345.6 x 86.4 um; 48.4% starting, 54.6% final | 6c00438, 07, `make check-util` | met |
+| pin sides and order | committed pin order | 1,242 pins, none out of order | 6c00438, `make check-pins` on the final database | met |
+| power grid on M6 and M7 | at most 30% of tracks each | 15.5% and 12.4% | 6c00438, `make check-grid` on the final database | met |
+| SLVT cells | at most 25% | 0.5% | 6c00438, `make check-vt` on the final database | met |
+| layers | nothing on M8, M9, V7, V8 | no shape on them in the GDS | 6c00438, `make check-gds` | met |
+| DRC and LVS | no violation | 0 of 258 rules; 0 shorts, 0 opens | 6c00438, 07 | met |
+| static IR drop | at most 3% per rail | 1.53% VDD, 1.54% VSS | 6c00438, 07 | met |
+| scan | 16 chains, one domain each, at most 1,024 flops | 13 core chains of 772 to 773, 2 link of 536 and 537, 1 ring of 110; 3,208 bits shifted through all 16 in the final netlist | 6c00438, `make check-scan` | met |
+| four-state run | no control output unknown after reset | RTL and 1_synth.v pass; 6_final.v fails on `scan_out` | 6c00438, `make check-xprop` | open |
+| modes func and shift, crossings, equivalence | locked limits | sdc, constrained, exceptions, crossings, equiv and rtl pass | 6c00438, 07 | met |
+| power | reported | 179.9 mW in the workload, 152.7 mW of it in the macros | 6c00438, 07 | reported |
 
 The rate follows from 32 tags of four beats in flight over a round trip of 128 cycles
 plus a turnaround of 4: 128 / 132 = 0.969 beats per cycle. Sixteen tags would give 485.
+There is one level, so no flat timing across levels is needed.
 
 ## Building and testing
 
@@ -60,10 +71,16 @@ The test command is `bash .ci/run` (`make ci`). It runs, from a clean checkout:
 4. `make check-targets` and `make check-targets-bad` (the floorplan and scan targets, and
    the same check failing on a pin moved to the wrong edge).
 
-Other targets: `make model` runs the two Murphi models (outside CI), `make check-own-bad`
-shows every own check failing on its bad input, and `make synth-tags16` counts cells at
-16 tags. Stages rerun when the content of their inputs changes. `build/` may be a link to
-a cache folder.
+`make signoff` builds the block to GDS and its hand-off views (abstract LEF, Liberty at
+SS and FF) and runs `signoff run signoff/sse.toml` with the own checks that the command
+does not make: scan shift through every chain, the four-state run, the head check and
+compare latency on RTL and netlists, the SLVT share, the M6 and M7 grid share, the GDS
+layers, pin order, utilization and the views. From an empty `build/` it takes about four
+hours at 4 threads (8 for detailed routing). Other targets: `make model` runs the two
+Murphi models (outside CI), `make check-own-bad` shows every own check failing on its bad
+input, `make synth-tags16` counts cells at 16 tags, and `make eco` runs the repair of the
+routed block, which is not yet in the chain. Stages rerun when the content of their
+inputs changes. `build/` may be a link to a cache folder.
 
 Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys 0.69 with
 `read_slang`, OpenROAD, OpenSTA, Verilator 5.046, Icarus Verilog, KLayout and its Python
