@@ -8,6 +8,7 @@ SCAN_NETLIST ?= $(OUT_DIR)/6_final.v
 SCAN_CHAINS ?= $(OUT_DIR)/scan_chains.txt
 LATENCY_NETLISTS ?= $(OUT_DIR)/1_synth.v $(OUT_DIR)/6_final.v
 BAD_DIR := build/checks/bad
+VIEWS_DIR ?= $(OUT_DIR)/views
 
 .PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-own-bad
 
@@ -69,5 +70,9 @@ check-own-bad:
 	@$(call expect_exit,pins_disorder,1,python3 scripts/pin_order.py --disorder $(FLOORPLAN_ODB),scan_en is on the east edge)
 	@$(call expect_exit,util_over,1,python3 scripts/utilization.py --extra-cells 10 $(FLOORPLAN_ODB))
 	@$(call expect_exit,util_unreadable,2,python3 scripts/utilization.py $(BAD_DIR)/unreadable.odb)
+	@sed 's/LAYER M4 ;/LAYER M8 ;/' $(VIEWS_DIR)/sse_top.lef > $(BAD_DIR)/views_m8.lef
+	@$(call expect_exit,views_swapped,1,python3 scripts/views_check.py $(CHECK_ODB) $(VIEWS_DIR)/sse_top.lef $(VIEWS_DIR)/sse_top_ff.lib $(VIEWS_DIR)/sse_top_ss.lib,not below)
+	@$(call expect_exit,views_m8,1,python3 scripts/views_check.py $(CHECK_ODB) $(BAD_DIR)/views_m8.lef $(VIEWS_DIR)/sse_top_ss.lib $(VIEWS_DIR)/sse_top_ff.lib,has a shape on M8)
+	@$(call expect_exit,views_unreadable,2,python3 scripts/views_check.py $(CHECK_ODB) $(VIEWS_DIR)/sse_top.lef $(BAD_DIR)/unreadable.v $(VIEWS_DIR)/sse_top_ff.lib)
 	@if [ -s $(BAD_DIR)/missed ]; then cat $(BAD_DIR)/missed; echo "check-own-bad FAIL"; exit 1; fi
 	@echo "check-own-bad PASS"
