@@ -69,3 +69,26 @@ The project's own checks ran on the same build (``make -k`` of the own checks):
    * - hand-off views
      - pass: LEF abstract and one Liberty model per corner, 1,242 ports, 609 outputs with a
        faster clock-to-output at FF than at SS
+
+Worst setup path at SS (sign-off's ``timing/func/SS/setup.rpt``, clock tree lines left
+out):
+
+.. code-block:: text
+
+   Startpoint: u_egress.fenced[97]$_SDFF_PN0_ (core_clk)
+   Endpoint: u_egress.u_tags.slot_done[6]$_SDFFE_PN0P_ (core_clk)
+        0.2792 ^ u_egress.fenced[97]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+        0.3504 v u_egress.fenced[97]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+        0.5225 ^ _070615_/Y (AND4x1_ASAP7_75t_L)
+        0.5657 ^ _070619_/Y (AND5x1_ASAP7_75t_L)
+        0.6034 ^ _070620_/Y (AND4x1_ASAP7_75t_L)
+        0.7462 v _070729_/Y (NAND3x1_ASAP7_75t_L)
+        0.8582 ^ place7663/Y (BUFx2_ASAP7_75t_L)
+        0.9557 ^ _099539_/Y (AND2x2_ASAP7_75t_L)
+        1.1065 ^ u_egress.u_tags.slot_done[6]$_SDFFE_PN0P_/D
+                 data arrival time 1.1065, slack -0.0161
+
+The path runs from the fence bits of the 144 tiles through a wide AND tree into the slot
+free logic, 17 cells deep, with small LVT cells and one BUFx2 driving 4 loads at 0.155 ns
+of slew. It is the kind of path that a margin at global route or the ECO stage can close
+by sizing, without an RTL change.
