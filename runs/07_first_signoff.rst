@@ -8,6 +8,11 @@ items of the placed block failed only on pending rows under which nothing failed
 more. The list was then cut to the items below and the run was repeated, which wrote
 ``runs/signoff.csv``.
 
+.. code-block:: text
+
+   SIGNOFF OPEN sse (not signed off): 24 passed; open: gatesim, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 
