@@ -71,10 +71,10 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
-# A database read from disk holds no global routes, and an incremental route needs them,
-# so the guides are made again first. Nets that keep their wires keep them.
-global_route
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 2 -max_passes 50

@@ -31,9 +31,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Over the macros only M5 to M7 are free, so every horizontal wire that crosses an expect and
 # mask column takes M6 beside its straps. With the platform's 0.25 on every layer, 189 edges
-# overflowed (128 on M6, 56 on M4), so M4 to M7 keep 0.15 and the pin layers keep 0.25.
+# overflowed (128 on M6, 56 on M4), and with 0.15 on M4 to M7 the placement of RTL 00aad90
+# still left 22 (14 on M6, 7 on M4) in two bands along the top edge of the lower macro
+# row. The horizontal layers above the pins therefore keep 0.05.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15
 
 # The router stops on overflow after its congestion table and map are written, and the
 # database is kept for a look at the map. Passing means an overflow of 0.

@@ -150,3 +150,33 @@ was stopped. The routed database therefore goes to the final views without repai
 the misses stand in the sign-off run. The next attempt will keep the stored guides
 (incremental route without the full global route) and give the repair at global route a
 margin of at least 25 ps of setup.
+
+A second ECO attempt kept the stored guides: ``global_route -start_incremental`` on the
+routed database read from disk now worked (with the extracted parasitics loaded), the
+repair was the same (41 nets to route again), and the detailed router again reported
+1,051,600 markers at 30% of its first iteration. The count does not depend on the
+guides, so the cause lies in how the router takes up a routed database. The next step is
+to destroy the wires of every net and keep the guides, which is a full detailed route.
+
+Global route of RTL 00aad90
+---------------------------
+
+The block of RTL 00aad90 (gated ready outputs, constraints of 643d646) was built from an
+empty cache folder through placement (core_clk +0.6 ps) and clock trees (setup +10.6 ps,
+hold +3.2 ps). Its global route failed after 50 extra iterations with 22 overflowing
+edges, where the first block had needed 12 and ended with none.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              634595        226908           35.76%             1 /  0 /  1
+   M4              745342        216743           29.08%             1 /  0 /  7
+   M6              593068        168902           28.48%             1 /  0 / 14
+   M7              598942         16860            2.81%             0 /  0 /  0
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing edge is horizontal and has a capacity of 6 tracks against a usage of 7.
+They lie in two bands at y = 34.8 um, at x = 147 to 153 um and 207 to 213 um, along the
+top edge of the lower macro row, and in two spots at y = 69 to 72 um. The horizontal
+layers above the pins (M4 and M6) now keep an adjustment of 0.05 instead of 0.15, about
+12% more capacity there, while overall use of those layers stays under 30%.

@@ -85,3 +85,12 @@ Runs
      - 0
      - 0 (258 rules)
      - 9,666
+   * - :doc:`06_routing`
+     - 643d646 (RTL 00aad90)
+     - global route failed, 22 overflowing edges
+     - +10.6 ps after the clock tree
+     - 0
+     - +3.2 ps
+     - 22
+     - not run
+     - not measured
