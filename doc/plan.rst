@@ -201,7 +201,10 @@ only and take a 10% derate.
      - 4 ns outside
      - port registers on the 10 ns clock
 
-Every output comes from a register. The paths to watch at the first placement are the
+Every output comes from a register, except ``phy_rx_ready`` and ``ring_in_ready``, which
+are the AND of a register and the synchronized reset of their domain. The repair at
+global route keeps 25 ps of setup and 10 ps of hold, since detailed routing cost the first
+routed block 21 ps and 7.6 ps. The paths to watch at the first placement are the
 head loop, the address fan-out to the 12 compare macros, the CRC and popcount trees, the
 144-tile credit and fence reductions, and the port paths.
 
