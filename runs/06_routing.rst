@@ -180,3 +180,37 @@ They lie in two bands at y = 34.8 um, at x = 147 to 153 um and 207 to 213 um, al
 top edge of the lower macro row, and in two spots at y = 69 to 72 um. The horizontal
 layers above the pins (M4 and M6) now keep an adjustment of 0.05 instead of 0.15, about
 12% more capacity there, while overall use of those layers stays under 30%.
+
+With 0.05 on M4 and M6 (commit e4e9004) the same clock-tree database routed globally with
+no overflow after 7 extra iterations, in 3 minutes, and with 7% less wire.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              634595        225066           35.47%             0 /  0 /  0
+   M3              861917        304799           35.36%             0 /  0 /  0
+   M4              822289        189699           23.07%             0 /  0 /  0
+   M5              802706        118895           14.81%             0 /  0 /  0
+   M6              673034        199954           29.71%             0 /  0 /  0
+   M7              598942          7837            1.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 716781 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (SS and FF in one session)
+     - Worst setup
+     - Setup TNS
+     - Worst hold
+   * - global route, before repair
+     - -62.8 ps
+     - -1.8 ns
+     - -29.3 ps
+   * - after repair round 1
+     - -6.2 ps
+     - -6.2 ps
+     - +5.0 ps
+   * - after repair round 2 (margins 25 ps and 10 ps)
+     - +25.4 ps
+     - 0
+     - +10.0 ps

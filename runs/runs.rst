@@ -94,3 +94,12 @@ Runs
      - 22
      - not run
      - not measured
+   * - :doc:`06_routing`
+     - e4e9004 (RTL 00aad90)
+     - global route with repair, no overflow
+     - +25.4 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - not measured
