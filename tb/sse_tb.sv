@@ -442,6 +442,7 @@ module sse_tb;
   int tx_high_cycles = 0;
   int tx_phase = 0;
   int tx_transfers = 0;
+  int tx_transfer_limit = -1;
   int link_edges_after_release = 0;
   int rx_blackout = 0;
   bit rx_blackout_counted = 1'b0;
@@ -540,6 +541,7 @@ module sse_tb;
       end else begin
         ready_allowed = 1'b1;
       end
+      if (tx_transfer_limit >= 0 && tx_transfers >= tx_transfer_limit) ready_allowed = 1'b0;
       phy_tx_ready <= ready_allowed && $urandom_range(99) < tx_ready_percent;
       if (total_errors() != 0) finish_run();
     end
@@ -1452,6 +1454,7 @@ module sse_tb;
     check_registers("after the packet cases");
     check_log();
     case_slots_full();
+    case_slots_full_shared();
   endtask
 
   // poll the fence registers until every listed tile is fenced
@@ -1484,7 +1487,7 @@ module sse_tb;
     int waited;
     logic [31:0] value;
     response item;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 80000.0;
     silent_vc1 = 9;
     silent_vc0 = 40;
     credit_stop = 77;
@@ -1551,6 +1554,8 @@ module sse_tb;
     check_log();
     case_unload_credit();
     case_load_credit_several();
+    case_fence_neighbours();
+    case_unload_credit_sweep();
   endtask
 
   task automatic run_dead();
@@ -1722,6 +1727,7 @@ module sse_tb;
     check_registers("after the return stalls");
     check_log();
     case_return_cut();
+    case_return_full();
   endtask
 
   task automatic run_log();
@@ -1869,6 +1875,7 @@ module sse_tb;
     check_log();
     case_f2();
     case_same_cycle();
+    case_same_cycle_sweep();
   endtask
 
   task automatic run_mix();
@@ -2318,6 +2325,100 @@ module sse_tb;
     check_log();
   endtask
 
+  // Every tile in turn gets a LOAD header in the cycle of a channel 0 return while its counter is
+  // one below CREDIT_INIT. The counter must stay there, so one more return per tile at the end is
+  // no credit error. The tiles return no channel 0 credits themselves.
+  task automatic case_same_cycle_sweep();
+    credit_return item;
+    plain_fabric(40);
+    fresh_session(2, 1024, 0, 1'b0);
+    for (int t = 0; t < TILES; t++) begin
+      fab.tiles[t].vc0_credits_left = 0;
+      send_pattern(mask_of('{t}), 60);
+      wait_until_loads(loads_seen + 1, 2000);
+      same_cycle_send(0, t);
+    end
+    wait_idle(100, 10000);
+    for (int t = 0; t < TILES; t++) begin
+      item = new();
+      item.vc = 0;
+      item.tile = t;
+      credit_inject.push_back(item);
+    end
+    while (credit_inject.size() != 0) @(posedge core_clk);
+    wait_core(40);
+    reg_expect(REG_COUNT_BASE + CNT_LOADS, 32'(2 * TILES), "COUNT_LOADS after the sweep of returns and LOAD headers of one cycle");
+    reg_expect(REG_COUNT_BASE + CNT_CREDIT_ERROR, 32'd0, "COUNT_CREDIT_ERROR after the sweep of returns and LOAD headers of one cycle");
+    check_registers("after the sweep of returns and LOAD headers of one cycle");
+  endtask
+
+  // While a tile waits out its UNLOAD credit timeout, every tile whose number differs from it in one
+  // bit has a tag outstanding, held back behind a slow tile. The fence must end none of their tags.
+  // With TIMEOUT at 200 the slow tile is taken 160 cycles after it reaches the head, and the others
+  // answer about 50 cycles after the fence. The waiting tiles have an even number of ones, so none
+  // is a neighbour of another, and each round moves the tags on by nine or ten.
+  task automatic case_fence_neighbours();
+    int waiting[$];
+    int neighbours[$];
+    int slow;
+    int compared;
+    slow = 0;
+    for (int t = 1; t < TILES && waiting.size() < 32; t++) if ($countones(t) % 2 == 0) waiting.push_back(t);
+    plain_fabric(40);
+    fresh_session(1, 200, 0, 1'b0);
+    fab.tiles[slow].extra_delay = 150;
+    compared = 0;
+    foreach (waiting[k]) begin
+      neighbours.delete();
+      for (int b = 0; b < 8; b++) begin
+        if ((waiting[k] ^ (1 << b)) < TILES) neighbours.push_back(waiting[k] ^ (1 << b));
+      end
+      fab.tiles[waiting[k]].vc1_credits_left = 0;
+      model.doom(waiting[k], KIND_UNLOAD_CREDIT);
+      foreach (neighbours[i]) fab.tiles[neighbours[i]].extra_delay = 230;
+      send_pattern(mask_of('{waiting[k]}), 60);
+      send_pattern(mask_of('{slow}), 60);
+      send_pattern(mask_of(neighbours), 60);
+      send_pattern(mask_of('{waiting[k]}), 60);
+      wait_idle(100, 5000);
+      foreach (neighbours[i]) fab.tiles[neighbours[i]].extra_delay = 0;
+      compared += 4 * (2 + neighbours.size());
+    end
+    reg_expect(REG_COUNT_BASE + CNT_COMPARED, 32'(compared), "COUNT_COMPARED after the fences beside answering neighbours");
+    expect_fences(waiting, "after the fences beside answering neighbours");
+    check_registers("after the fences beside answering neighbours");
+  endtask
+
+  // Every tile in turn, with CREDIT_INIT at one and no channel 1 returns, so that the second UNLOAD
+  // of each tile times out. Its wait may begin only when the tag of the first UNLOAD is freed, which
+  // the model checks against the last beat of the tile.
+  task automatic case_unload_credit_sweep();
+    int samples[$];
+    int index;
+    plain_fabric(40);
+    fresh_session(1, 64, 0, 1'b0);
+    for (int t = 0; t < TILES; t++) begin
+      fab.tiles[t].vc1_credits_left = 0;
+      model.doom(t, KIND_UNLOAD_CREDIT);
+      send_pattern(mask_of('{t}), 60);
+      send_pattern(mask_of('{t}), 60);
+
+      // a pattern of a fenced tile alone in the middle, so that the slots of skipped UNLOADs change parity
+      if (t == TILES / 2) send_pattern(mask_of('{0}), 60);
+    end
+    wait_idle(500, 40000);
+    reg_expect(REG_COUNT_BASE + CNT_UNLOADS, 32'(TILES), "COUNT_UNLOADS after an UNLOAD credit timeout of every tile");
+    reg_expect(REG_COUNT_BASE + CNT_NO_RESPONSE, 32'(TILES), "COUNT_NO_RESPONSE after an UNLOAD credit timeout of every tile");
+    check_registers("after an UNLOAD credit timeout of every tile");
+
+    // records in tile order; the whole log would take too long to read over the ring
+    samples = '{0, TILES - 1, $urandom_range(TILES - 1), $urandom_range(TILES - 1)};
+    foreach (samples[i]) begin
+      index = 2 * samples[i] + 1 + (samples[i] > TILES / 2);
+      expect_record(samples[i], KIND_UNLOAD_CREDIT, samples[i], model.patterns[index].seq, 0, 0, "UNLOAD credit timeout of every tile");
+    end
+  endtask
+
   // with both accepts rising together in the middle of a LOAD, the waiting UNLOAD goes first
   task automatic case_priority();
     int planned;
@@ -2413,6 +2514,34 @@ module sse_tb;
     check_log();
   endtask
 
+  // The same with two patterns of two tiles in the first 32, whose second tile answers 30 cycles
+  // after the first. The slot of such a pattern must stay in use until its second tag is freed,
+  // or the pattern 32 later takes it and the second tile is compared with the wrong expected data.
+  // More patterns of two tiles would use up the tags before the slots.
+  task automatic case_slots_full_shared();
+    int extra;
+    int pairs[2];
+    mask_t mask;
+    plain_fabric(40);
+    fresh_session(2, 2048, 0, 1'b0);
+    pairs = '{7, 23};
+    extra = 64;
+    for (int i = 0; i < 64; i++) begin
+      fab.tiles[(i * 7) % TILES].extra_delay = i < 32 ? 460 + 40 * i : 0;
+      mask = mask_of('{(i * 7) % TILES});
+      if (i inside {pairs}) begin
+        mask[(extra * 7) % TILES] = 1'b1;
+        fab.tiles[lowest_tile(mask)].extra_delay = 460 + 40 * i;
+        fab.tiles[highest_tile(mask)].extra_delay = 490 + 40 * i;
+        extra++;
+      end
+      send_pattern(mask, 60);
+    end
+    wait_idle(100, 20000);
+    check_registers("after all slots were in use with patterns of two tiles");
+    check_log();
+  endtask
+
   // the selected tile stops after two beats of its third response, then RETURN_TILE moves on
   task automatic case_return_cut();
     int cut;
@@ -2452,6 +2581,44 @@ module sse_tb;
     end
     check_registers("after RETURN_TILE above 143");
     check_log();
+  endtask
+
+  // The tester takes the three beats of a cut response and one more, then holds phy_tx_ready low.
+  // The two output registers hold two further beats, so the read pointer of the return FIFO stands
+  // two past a multiple of four. Sixteen UNLOADs of the selected tile then leave three entries free,
+  // too few for the next one.
+  task automatic case_return_full();
+    int cut;
+    int selected;
+    int start;
+    int tags[$];
+    int cycles[$];
+    cut = 12;
+    selected = 70;
+    plain_fabric(40);
+    tx_low_cycles = 0;
+    tx_ready_percent = 100;
+    fresh_session(2, 300, cut, 1'b1);
+    fab.tiles[cut].answers_left = 0;
+    fab.tiles[cut].partial_beats = 3;
+    model.doom(cut, KIND_HEAD_TIMEOUT);
+    start = tx_transfers;
+    send_pattern(mask_of('{cut}), 60);
+    wait_idle(100, 5000);
+    if (tx_transfers != start + 3) fail($sformatf("return full: %0d beats of the cut response on phy_tx, 3 expected", tx_transfers - start));
+    reg_write(REG_RETURN_TILE, 32'(selected));
+    tx_transfer_limit = tx_transfers + 1;
+    for (int i = 0; i < 18; i++) send_pattern(mask_of('{selected}), 60);
+    while (rx_busy() || core_cycle - last_flit_cycle < 400) @(posedge core_clk);
+
+    // beats written, less the four taken and the two in the output registers
+    if (unloads_to(selected, tags, cycles) * 4 + 3 - 4 - 2 > RETURN_ENTRIES) begin
+      fail($sformatf("return full: %0d UNLOADs to the selected tile with the tester stalled after one beat", tags.size()));
+    end
+    tx_transfer_limit = -1;
+    wait_idle(100, 10000);
+    expect_fences('{cut}, "after the full return FIFO");
+    check_registers("after the full return FIFO");
   endtask
 
   // LOG_DATA reads, eight at a time on the ring, while every compared beat fails and writes a
