@@ -32,8 +32,8 @@ routed block of RTL 9df9b45 with the flow of 6c00438.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | 1a7085e, bench run `workload` | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% and 100% (413 of 413 branches); 30 of 30 and 20 of 20 (24 of 30 in a second draw of c3af45d) | 1a7085e, `signoff --only lock,design,bench,coverage,mutants` | met for the default draw |
+| compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | 3c4fab5, bench run `workload` | met on RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs in 18.3 s; 100% and 100% (413 of 413 branches); 30 of 30 and 20 of 20, and 30 of 30 and 19 of 20 in a second draw (`--seed 2`) | 3c4fab5, `signoff --only lock,design,bench,coverage,mutants`, runs/04_bench_and_mutants.rst | met |
 | bench on the netlists (gatesim) | every run on the synthesized and final netlist | 23 of 24; `reset_link` fails on the final netlist of 9df9b45 | 6c00438, 07 | open: fixed in 00aad90, not routed |
 | fail flag after the take | at most 8 core cycles | 6 cycles for every take, on RTL, 1_synth.v and 6_final.v | 6c00438, 07, `make check-latency` | met on the netlists of 9df9b45 |
 | head check | one cycle | asserted on RTL; netlist traces equal to RTL, 4,570 back-to-back takes | 6c00438, 07, `make check-latency` | met on the netlists of 9df9b45 |
