@@ -214,3 +214,23 @@ no overflow after 7 extra iterations, in 3 minutes, and with 7% less wire.
      - +25.4 ps
      - 0
      - +10.0 ps
+
+Detailed routing of that database (8 threads) started and was stopped at the end of the
+session, after three iterations in about 70 minutes, with no routed database written.
+Its first iterations follow the first block's closely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+   * - Markers, RTL 00aad90
+     - 30,760
+     - 5,909
+     - 5,190
+   * - Markers, RTL 9df9b45
+     - 31,249
+     - 5,916
+     - 5,094

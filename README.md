@@ -15,7 +15,8 @@ no router marker and streamed to GDS, and the full sign-off run on it ends open:
 LVS, IR drop, equivalence, crossings and the RTL comparison pass, while setup and hold
 miss by 16.1 ps and 2.6 ps, four pins and two clock pins miss their slew limits, and one
 bench run fails on the final netlist because of a fault in the ring node's reset. That
-fault is fixed in 00aad90, which is not yet routed. Every miss stands in
+fault is fixed in 00aad90, whose block is globally routed but not yet detailed routed
+(runs/06_routing.rst). Every miss stands in
 `signoff/pending` with its figure. The sign-off command reads one list of open items
 only, so `tb/pending` is not kept and its items stand there too.
 
