@@ -181,7 +181,8 @@ effect, and a transfer at that edge would be lost.
      - in, out
      - 16
      - per chain
-     - scan chains, inserted in the layout flow; ``scan_out`` is low in the RTL
+     - scan chains, inserted in the layout flow; ``scan_out`` is low in the RTL, and low
+       in the netlist while ``test_mode`` is low
 
 Send and accept on the fabric
 -----------------------------

@@ -267,5 +267,8 @@ Test
 Full scan is inserted in the layout flow. Every flop becomes a scan flop, and the flops
 are stitched by location into 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 A chain holds flops of one clock domain only, at most 1,024 of them, and never ends on a
-synchronizer's first stage. Clock gates are ICG cells whose test enable is ``scan_en``.
+synchronizer's first stage. Each chain's end reaches its ``scan_out`` port through an AND
+with ``test_mode``, so that the port stays low in functional operation, as in the RTL,
+instead of following the chain's last flop, which has no reset. Clock gates are ICG cells
+whose test enable is ``scan_en``.
 In the ``shift`` mode all three clocks run at 100 MHz.

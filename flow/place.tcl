@@ -183,6 +183,9 @@ proc remove_unread {net} {
 }
 
 set enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set core [$block getCoreArea]
 set list_file [open $out/scan_chains.txt w]
 foreach index [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $index] clock flops
@@ -197,9 +200,23 @@ foreach index [lsort -integer [dict keys $chains]] {
         }
     }
 
+    # The RTL ties scan_out low. In the functional mode it stays low here too: the chain's
+    # end reaches its port through an AND2 with test_mode, which shift and capture hold high.
+    # A port that toggled with the last flop, and was unknown until that flop was loaded,
+    # would cost power and show unknowns at the level above.
     set port [$block findBTerm "scan_out\[$index\]"]
     set tie [$port getNet]
-    $port connect $net
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
+    set pin_box [$port getBBox]
+    set gate_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+    set gate_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
     remove_unread $tie
 
     puts $list_file "chain $index $clock [llength $flops]"
