@@ -95,6 +95,89 @@ proc walk_tree {net gated} {
     return $found
 }
 
+# wide leaves
+# On the first routed block one leaf net spanned 71 um with six registers behind a BUFx8,
+# took 114 um of wire and reached 71.5 ps of clock slew at TT, over the 60 ps limit. A leaf
+# buffer's net whose sinks and driver span more than 60 um is split along its longer side:
+# the half farther from the driver gets a buffer of the same master at its centre, driven
+# from the same net as the first, and each half is checked again.
+set leaf_limit [expr {60 * $dbu}]
+set leaf_splits 0
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_leaf {net} {
+    global block leaf_limit leaf_splits
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return
+    }
+    set source [$driver getInst]
+    lassign [centre_of $source] source_x source_y
+    set sinks {}
+    set xs [list $source_x]
+    set ys [list $source_y]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        lassign [centre_of [$term getInst]] x y
+        lappend sinks [list $x $y $term]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || $width + $height <= $leaf_limit} {
+        return
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # the half whose centre lies farther from the driver moves
+    set centres {}
+    foreach group [list $low $high] {
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 0]
+            incr y [lindex $sink 1]
+        }
+        lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    }
+    set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $source_x) + abs([lindex $centre 1] - $source_y)}}]
+    set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+    set moved [lindex [list $low $high] $far]
+    lassign [lindex $centres $far] x y
+    set buffer [odb::dbInst_create $block [$source getMaster] clkbuf_split_$leaf_splits]
+    set branch [odb::dbNet_create $block clknet_split_$leaf_splits]
+    incr leaf_splits
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    foreach sink $moved {
+        set term [lindex $sink 2]
+        $term disconnect
+        $term connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    split_leaf $net
+    split_leaf $branch
+}
+foreach port {core_clk link_clk ring_clk} {
+    foreach node [walk_tree [[$block findBTerm $port] getNet] 0] {
+        lassign $node net gated drives
+        if {$drives} {
+            split_leaf $net
+        }
+    }
+}
+puts "cts: $leaf_splits leaf buffers added to split leaves wider than 60 um"
+
 # macros hung on the register tree
 # A macro clock pin loads 25 fF, so a leaf buffer with its registers and two such pins
 # reached 106 ps of slew. Each macro gets a BUFx12f of its own instead, driven from the
