@@ -60,11 +60,13 @@ report_worst_slack -min
 # Setup is repaired in the functional mode and hold with the shift paths, as in the tree
 # stage. Rerouting the repaired nets moves the slack again (-36 ps after one round), so a
 # second round follows. Detailed routing then cost 21 ps of setup and 7.6 ps of hold on
-# the first routed block, so the margins cover that.
+# the first routed block, so the margins cover that. Slews on that block rose past the
+# limit on 4 pins (0.333 ns against 0.32 at SS) once routed, so slew and capacitance are
+# repaired with a margin of 10%.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set_case_analysis 0 $test_pins
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 25 -max_passes 50
     unset_case_analysis $test_pins
     repair_timing -hold -hold_margin 10
