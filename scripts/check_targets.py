@@ -422,10 +422,18 @@ def check_chains(block, chains_path, clocks_path):
                 problems.append(f"chain {index}: {name} has its SE off scan_en")
             previous = inst
         else:
+            # the port is driven by an AND2 of the last cell's QN and test_mode
             tail = block.findBTerm(f"scan_out[{index}]")
-            source = source_through_buffers(tail.getNet()) if tail else None
-            if not isinstance(source, odb.dbITerm) or source.getInst() != previous or source.getMTerm().getName() != "QN":
-                problems.append(f"chain {index}: scan_out[{index}] is not driven by the last cell")
+            gate = source_through_buffers(tail.getNet()) if tail else None
+            inputs = {}
+            if isinstance(gate, odb.dbITerm) and gate.getInst().getMaster().getName().startswith("AND2"):
+                inputs = {pin: source_through_buffers(gate.getInst().findITerm(pin).getNet()) for pin in ("A", "B")}
+            chain_end = [source for source in inputs.values() if isinstance(source, odb.dbITerm)
+                         and source.getInst() == previous and source.getMTerm().getName() == "QN"]
+            test_side = [source for source in inputs.values() if isinstance(source, odb.dbBTerm)
+                         and source.getName() == "test_mode"]
+            if len(chain_end) != 1 or len(test_side) != 1:
+                problems.append(f"chain {index}: scan_out[{index}] is not driven by the last cell through an AND with test_mode")
     missing = [name for name in flops if name not in seen]
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
