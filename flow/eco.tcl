@@ -42,10 +42,13 @@ set_case_analysis 0 $test_pins
 set setup_start [worst max]
 unset_case_analysis $test_pins
 set hold_start [worst min]
-puts [format "eco: start setup %.1f ps hold %.1f ps" $setup_start $hold_start]
+set slews_start [sta::max_slew_violation_count]
+set caps_start [sta::max_capacitance_violation_count]
+puts [format "eco: start setup %.1f ps hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup_start $hold_start $slews_start $caps_start]
 
-# The stage passes the database through unchanged when the routed block meets both checks.
-if {$setup_start >= 0.0 && $hold_start >= 0.0} {
+# The stage passes the database through unchanged when the routed block meets every check.
+if {$setup_start >= 0.0 && $hold_start >= 0.0 && $slews_start == 0 && $caps_start == 0} {
     puts "eco: no violations, database unchanged"
     write_db $out/6_eco.odb
     exit
@@ -77,6 +80,7 @@ set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
 set_case_analysis 0 $test_pins
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 2 -max_passes 50
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 2
@@ -136,6 +140,9 @@ foreach flavour {L R SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+# The new buffers and fillers take their supplies before the router reads them: their
+# supply pins would otherwise stand as unconnected shapes on the rails.
+global_connect
 detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter 30 -verbose 1
 set violations 0
 if {[file exists $out/reports/6_eco_drc.rpt]} {
@@ -149,3 +156,15 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $out/6_eco.odb
+
+# timing of the repaired block, on its own extraction
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/6_eco_end.spef
+read_spef -corner ss $out/6_eco_end.spef
+read_spef -corner ff $out/6_eco_end.spef
+set_case_analysis 0 $test_pins
+set setup_end [worst max]
+unset_case_analysis $test_pins
+set hold_end [worst min]
+puts [format "eco: end setup %.1f ps hold %.1f ps, %d slew and %d capacitance violations, %d router markers" \
+    $setup_end $hold_end [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $violations]
