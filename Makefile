@@ -212,8 +212,8 @@ $(OUT_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 	@mkdir -p $(LOG_DIR)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
 
-# Repair of the last violations on the routed database, on its own extraction. A routed
-# block that meets setup, hold, slew and capacitance passes through unchanged.
+# Repair of the last violations on the routed database. The stage is not yet in the chain
+# to the final views: its incremental detailed route did not converge.
 ECO_INPUTS := flow/eco.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
@@ -224,7 +224,7 @@ $(OUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log
 
 # final views and timing
-FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/6_eco.odb $(LIBS_SS) $(LIBS_FF)
+FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))

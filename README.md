@@ -79,10 +79,10 @@ compare latency on RTL and netlists, the SLVT share, the M6 and M7 grid share, t
 layers, pin order, utilization and the views. From an empty `build/` it takes about four
 hours at 4 threads (8 for detailed routing). Other targets: `make model` runs the two
 Murphi models (outside CI), `make check-own-bad` shows every own check failing on its bad
-input and `make synth-tags16` counts cells at 16 tags. Between detailed routing and the
-final views, the ECO stage (`flow/eco.tcl`, `make eco`) repairs setup, hold, slew and
-capacitance on the routed database from its own extraction, or passes a clean block
-through unchanged. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
+input and `make synth-tags16` counts cells at 16 tags. `make eco` runs the repair of the
+routed block (`flow/eco.tcl`), which is not in the chain: its detailed route still
+reports about a million markers in its first iteration (runs/08_frozen_rtl_signoff.rst).
+Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys 0.69 with
 `read_slang`, OpenROAD, OpenSTA, Verilator 5.046, Icarus Verilog, KLayout and its Python
