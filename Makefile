@@ -275,9 +275,11 @@ check-views:
 # sign-off, then the checks that sign-off does not make; every step runs, and any failure fails the target
 OWN_CHECKS := check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-views
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@mkdir -p $(LOG_DIR)
 	status=0; \
-	signoff run signoff/sse.toml 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run signoff/sse.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee $(LOG_DIR)/own_checks.log || status=1; \
 	exit $$status
