@@ -103,3 +103,21 @@ Runs
      - 0
      - not run
      - not measured
+   * - :doc:`08_frozen_rtl_signoff`
+     - 6097c82 (RTL 00aad90)
+     - GDS and full sign-off run (preview, not recorded), only slew open
+     - +7.3 ps
+     - 0
+     - +2.4 ps
+     - 0
+     - 0 (258 rules)
+     - 9,711
+   * - :doc:`09_make_signoff`
+     - 2cc2ef1 to cf735ab (RTL 00aad90)
+     - ``make signoff`` from a fresh clone, verdict open (slew on one net)
+     - +9.2 ps
+     - 0
+     - +4.0 ps
+     - 0
+     - 0 (258 rules)
+     - 9,688

@@ -10,15 +10,15 @@ clock of 1.0 GHz from the PHY and a 100 MHz register ring.
 
 ![Routed block: M2 and M3 dark, M4 blue, M5 green, M6 orange, M7 red; the macros show as their pins and the grid over them](runs/routed.png)
 
-The block is **not signed off**. The full-size block of RTL 9df9b45 has been routed with
-no router marker and streamed to GDS, and the full sign-off run on it ends open: DRC,
-LVS, IR drop, equivalence, crossings and the RTL comparison pass, while setup and hold
-miss by 16.1 ps and 2.6 ps, four pins and two clock pins miss their slew limits, and one
-bench run fails on the final netlist because of a fault in the ring node's reset. That
-fault is fixed in 00aad90, whose block is globally routed but not yet detailed routed
-(runs/06_routing.rst). Every miss stands in
-`signoff/pending` with its figure. The sign-off command reads one list of open items
-only, so `tb/pending` is not kept and its items stand there too.
+The block is **not signed off**. `make signoff` has built the block of the frozen RTL
+00aad90 from a fresh clone to a routed GDS with no router marker and run the full sign-off
+on it in both modes and at every corner (runs/09_make_signoff.rst): SIGNOFF OPEN, 26
+checks pass, among them setup (+9.2 ps), hold (+4.0 ps), clocks, DRC, LVS, IR drop,
+equivalence, crossings, the RTL comparison and the bench on the final netlist. One check
+is open: 14 loads of one net reach 0.347 ns of slew against 0.32 ns. The ECO stage that
+would buffer that net is not in the chain, because its incremental detailed route does
+not work yet. Both items stand in `signoff/pending` with their figures. The sign-off
+command reads one list of open items only, so `tb/pending` is not kept.
 
 ## RTL freeze
 
