@@ -230,6 +230,10 @@ close $list_file
 # The resizer strings the loads of a wide net on one chain (scan_en got 30 buffers and 2.8 ns).
 # Such nets get a tree instead: loads are split in halves along the longer side until a group
 # is small, each group gets a buffer at its centre, and so on up to the driver.
+# Nets of more than twice the group size get a tree. With four times (64 loads) as the
+# bound, repair left one BUFx6f driving 49 loads spread over about 40 um, and the routed
+# wire took their slew to 0.347 ns at SS against the limit of 0.32 ns
+# (runs/09_make_signoff.rst).
 proc split_groups {members size} {
     if {[llength $members] <= $size} {
         return [list $members]
@@ -249,7 +253,7 @@ set tree_master [$db findMaster BUFx4_ASAP7_75t_L]
 set tree_count 0
 set wide_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 4 * $tree_fanout} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 2 * $tree_fanout} {
         continue
     }
     set driver [$net getFirstOutput]
