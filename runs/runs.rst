@@ -121,3 +121,21 @@ Runs
      - 0
      - 0 (258 rules)
      - 9,688
+   * - :doc:`10_signoff_pass`
+     - e7504ed (RTL 00aad90)
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS (28 checks)
+     - +9.8 ps
+     - 0
+     - +1.2 ps
+     - 0
+     - 0 (258 rules)
+     - 9,785
+   * - :doc:`10_signoff_pass` (trial B)
+     - 9ba1995 with a fanout limit of 24, not kept
+     - final views, stopped before sign-off: 3 slew violators (flow extraction)
+     - +6.2 ps (flow)
+     - 0
+     - +3.5 ps (flow)
+     - 0
+     - 0 router markers
+     - not measured
