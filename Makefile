@@ -214,7 +214,16 @@ $(OUT_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 
 # Repair of the last violations on the routed database. The stage is not yet in the chain
 # to the final views: its incremental detailed route did not converge.
-ECO_INPUTS := flow/eco.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(LIBS_SS) $(LIBS_FF)
+ECO_EXTRACT_INPUTS := flow/eco_extract.tcl $(OUT_DIR)/6_route.odb
+
+$(STAMP_DIR)/eco_extract.sha: $(ECO_EXTRACT_INPUTS) FORCE
+	$(call stamp,$(ECO_EXTRACT_INPUTS))
+
+$(OUT_DIR)/6_eco_start.spef: $(STAMP_DIR)/eco_extract.sha
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_eco_extract.log
+
+ECO_INPUTS := flow/eco.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(OUT_DIR)/6_eco_start.spef $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))

@@ -1,0 +1,11 @@
+# Parasitics of the routed block for the ECO stage, extracted in a process of its own.
+# With the extraction in the ECO process itself, the incremental detailed route that
+# follows reported about a million markers in its first iteration, while the same route
+# with the parasitics read from a file kept none (runs/10_eco_stage.rst).
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $out/6_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/6_eco_start.spef
