@@ -119,49 +119,6 @@ foreach net [$block getNets] {
         lappend dirty $net
     }
 }
-# A cell beside a new, moved or resized one can lose its pins' access points to it: the
-# router stopped with DRT-1231 on the scan enable pin of an untouched flop. The nets of
-# every cell within 1 um of a changed cell are routed again too.
-set halo [$block getDefUnits]
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_places $name] || [lindex [dict get $before_places $name] 0] ne [$inst getLocation]
-        || [lindex [dict get $before_places $name] 1] ne [[$inst getMaster] getName]} {
-        set box [$inst getBBox]
-        lappend changed [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-}
-set dirty_names [dict create]
-foreach net $dirty {
-    dict set dirty_names [$net getName] 1
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $changed {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
-        continue
-    }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $dirty_names [$net getName]]} {
-            continue
-        }
-        dict set dirty_names [$net getName] 1
-        lappend dirty $net
-        incr neighbours
-    }
-}
-puts "eco: [llength $changed] cells changed, $neighbours nets of cells beside them"
 foreach net $dirty {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

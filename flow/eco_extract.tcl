@@ -1,7 +1,7 @@
 # Parasitics of the routed block for the ECO stage, extracted in a process of its own.
 # With the extraction in the ECO process itself, the incremental detailed route that
-# follows reported about a million markers in its first iteration, while the same route
-# with the parasitics read from a file kept none (runs/10_eco_stage.rst).
+# follows reported about a million markers at 30% of its first iteration; with the
+# parasitics read from this file it had 32 there (runs/10_signoff_pass.rst).
 set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
