@@ -121,12 +121,42 @@ them from the SPEF.
 - At 40% the router stopped with ``[ERROR DRT-1231] Pin
   u_compare.gen_slice[2].u_slice.fail_bits[59]$_DFF_P_/SE does not have access point``,
   on a flop that the repair had not touched.
-- ``eco.tcl`` now also routes again the nets of every cell within 1 um of a new, moved or
-  resized cell. The result of that run is given in the README's status and in
-  ``signoff/pending``.
+- A second run routed again, besides the 8 nets, the nets of every cell within 1 um of
+  the 5 new, moved or resized cells (196 nets, 204 in all). The first iteration had 296
+  markers at 30%, and the router stopped at 40% with the same DRT-1231 on the same pin.
+  That change was taken out again.
+
+The ECO stage therefore stays out of the chain, with its row in ``signoff/pending``. Not
+tried: destroying every wire and keeping the guides, and a padding around the new cells
+in the ECO's legalization.
 
 Own checks of A
 ---------------
 
-The own checks ran in the same ``make signoff`` after the sign-off command; their figures
-are in the README's table.
+The own checks ran in the same ``make signoff`` after the sign-off command:
+
+.. code-block:: text
+
+   xcheck rtl unknown_outputs 0 of 7 window_ns 1000 PASS
+   xcheck build/sse/1_synth.v unknown_outputs 0 of 7 window_ns 1000 PASS
+   xcheck build/sse/6_final.v unknown_outputs 0 of 7 window_ns 1000 PASS
+   scan_shift failing_chains 0 of 16 bits_checked 3208 PASS
+   latency_check PASS            (RTL, 1_synth.v and 6_final.v: 6 cycles for every take)
+   vt_mix slvt_pct 0.5 limit 25 PASS
+   grid_share M6_pct 15.5 M7_pct 12.4 limit 30 PASS
+   gds_layers shapes 0 (M8 0 M9 0 V7 0 V8 0) limit 0 PASS
+   pin_order pins 1242 wrong_edge 0 out_of_order 0 other 0 PASS
+   utilization starting_pct 48.33 final_pct 55.03 target 48 tolerance 1 PASS
+   views ports 1242 compared_outputs 593 problems 32 FAIL
+
+The views check fails because ``scan_out[0]`` to ``[15]`` have no arc in the SS and FF
+Liberty views. The views are written under the functional constraints, where
+``test_mode`` is held at 0 and the AND cell that gates each ``scan_out`` (added at
+295bc22) holds the port at 0, so the timing model has no path to it. Before the gating
+the last flop drove the port and the functional view carried the arc. The remedy is a
+view written under the shift constraints, with the check reading the scan ports there;
+it is not written yet. ``make signoff`` ended with status 1 because of this check.
+
+A second run of ``signoff run signoff/sse.toml --record`` on the same build, with the
+pending list of eeb2811 (the ECO row reworded and the views row added), gave the same
+verdict, ``SIGNOFF PASS sse: 28 passed``, and the same ``runs/signoff.csv``.

@@ -10,15 +10,18 @@ clock of 1.0 GHz from the PHY and a 100 MHz register ring.
 
 ![Routed block: M2 and M3 dark, M4 blue, M5 green, M6 orange, M7 red; the macros show as their pins and the grid over them](runs/routed.png)
 
-The block is **not signed off**. `make signoff` has built the block of the frozen RTL
-00aad90 from a fresh clone to a routed GDS with no router marker and run the full sign-off
-on it in both modes and at every corner (runs/09_make_signoff.rst): SIGNOFF OPEN, 26
-checks pass, among them setup (+9.2 ps), hold (+4.0 ps), clocks, DRC, LVS, IR drop,
-equivalence, crossings, the RTL comparison and the bench on the final netlist. One check
-is open: 14 loads of one net reach 0.347 ns of slew against 0.32 ns. The ECO stage that
-would buffer that net is not in the chain, because its incremental detailed route does
-not work yet. Both items stand in `signoff/pending` with their figures. The sign-off
-command reads one list of open items only, so `tb/pending` is not kept.
+The block is **signed off**: `make signoff`, run from a fresh clone of e7504ed with an
+empty `build/`, built the block of the frozen RTL 00aad90 to a routed GDS with no router
+marker and ran the full sign-off on it in both modes and at every corner, with the result
+`SIGNOFF PASS sse: 28 passed` (runs/10_signoff_pass.rst). Setup has 9.8 ps to spare at
+SS and hold 1.2 ps at FF. The own checks that followed in the same run pass, except the
+check of the hand-off views: the Liberty views are written in the functional mode, where
+`scan_out` is held at 0, so its 16 ports have no arc, and no shift-mode view is written
+yet. `make signoff` therefore ended with status 1. That miss and the ECO stage, which is
+not in the chain and which the signed-off block does not need, stand in
+`signoff/pending`; a second sign-off run on the same build with that list gave the same
+verdict. The sign-off command reads one list of open items only, so `tb/pending` is not
+kept.
 
 ## RTL freeze
 
@@ -28,33 +31,35 @@ records give the change and its reason.
 
 ## Targets and measured results
 
-Figures marked 07 come from `runs/07_first_signoff.rst`: the full sign-off run on the
-routed block of RTL 9df9b45 with the flow of 6c00438.
+Figures marked 10 come from `runs/10_signoff_pass.rst`: `make THREADS=4 signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of e7504ed (RTL 00aad90) with an empty
+`build/`, which ran the sign-off command and then the own checks.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | 3c4fab5, bench run `workload` | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs in 18.3 s; 100% and 100% (413 of 413 branches); 30 of 30 and 20 of 20, and 30 of 30 and 19 of 20 in a second draw (`--seed 2`) | 3c4fab5, `signoff --only lock,design,bench,coverage,mutants`, runs/04_bench_and_mutants.rst | met |
-| bench on the netlists (gatesim) | every run on the synthesized and final netlist | 23 of 24; `reset_link` fails on the final netlist of 9df9b45 | 6c00438, 07 | open: fixed in 00aad90, not routed |
-| fail flag after the take | at most 8 core cycles | 6 cycles for every take, on RTL, 1_synth.v and 6_final.v | 6c00438, 07, `make check-latency` | met on the netlists of 9df9b45 |
-| head check | one cycle | asserted on RTL; netlist traces equal to RTL, 4,570 back-to-back takes | 6c00438, 07, `make check-latency` | met on the netlists of 9df9b45 |
-| core_clk 909 ps, SS, 5% OCV | setup >= 0 | -16.1 ps, 5 endpoints | 6c00438, 07 | open |
-| link_clk 1000 ps, ring_clk 10 ns | setup >= 0 | +96.8 ps and +5.2 ns (flow extraction) | 6c00438, runs/06_routing.rst | met |
-| hold, SS and FF | >= 0 | -2.6 ps at FF, 8 endpoints | 6c00438, 07 | open |
-| slew and clock slew | 0.32 ns; 60 ps on clocks | 4 pins up to 0.333 ns; 2 clock pins at 71.5 ps (TT) | 6c00438, 07 | open |
-| port skew | locked limits | core 40.1 of 45.5 ps, link 43.6 of 50 ps | 6c00438, 07 | met |
-| cells | about 50,000, at most 100,000 | 60,151 synthesized, 55,370 logic cells; 68,755 placed with buffers | 6c00438, 07 | within the limit, 20% over the estimate |
-| outline | 4:1 strip at 48% starting utilization | die 349.92 x 90.72 um (31,745 um2), core 345.6 x 86.4 um; 48.4% starting, 54.6% final | 6c00438, 07, `make check-util` | met |
-| pin sides and order | committed pin order | 1,242 pins, none out of order | 6c00438, `make check-pins` on the final database | met |
-| power grid on M6 and M7 | at most 30% of tracks each | 15.5% and 12.4% | 6c00438, `make check-grid` on the final database | met |
-| SLVT cells | at most 25% | 0.5% | 6c00438, `make check-vt` on the final database | met |
-| layers | nothing on M8, M9, V7, V8 | no shape on them in the GDS | 6c00438, `make check-gds` | met |
-| DRC and LVS | no violation | 0 of 258 rules; 0 shorts, 0 opens | 6c00438, 07 | met |
-| static IR drop | at most 3% per rail | 1.53% VDD, 1.54% VSS | 6c00438, 07 | met |
-| scan | 16 chains, one domain each, at most 1,024 flops | 13 core chains of 772 to 773, 2 link of 536 and 537, 1 ring of 110; 3,208 bits shifted through all 16 in the final netlist | 6c00438, `make check-scan` | met |
-| four-state run | no control output unknown after reset | RTL and 1_synth.v pass; 6_final.v fails on `scan_out` | 6c00438, `make check-xprop` | open |
-| modes func and shift, crossings, equivalence | locked limits | sdc, constrained, exceptions, crossings, equiv and rtl pass | 6c00438, 07 | met |
-| power | reported | 179.9 mW in the workload, 152.7 mW of it in the macros | 6c00438, 07 | reported |
+| compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | e7504ed, 10 (`goals`) | met on RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches; mutant limits | 12 of 12 runs; 934 of 934 lines, 413 of 413 branches; 30 of 30 and 20 of 20 mutants. A second draw (`--seed 2`) caught 30 of 30 and 19 of 20: control mutant 109 survives (runs/04_bench_and_mutants.rst) | e7504ed, 10; 3c4fab5 for the second draw | met; mutant 109 of the second draw has no test |
+| bench on the netlists (gatesim) | every run on the synthesized and final netlist | 24 of 24 | e7504ed, 10 | met |
+| fail flag after the take | at most 8 core cycles | 6 cycles for every take, on RTL, 1_synth.v and 6_final.v | e7504ed, 10, `make check-latency` | met |
+| head check | one cycle | asserted on RTL; netlist traces equal to RTL, 4,570 back-to-back takes in the workload | e7504ed, 10, `make check-latency` | met |
+| core_clk 909 ps, SS, 5% OCV | setup >= 0 | +9.8 ps (func and shift) | e7504ed, 10 | met |
+| link_clk 1000 ps, ring_clk 10 ns | setup >= 0 | +117.5 ps and +5.29 ns (flow extraction) | e7504ed, 10 (`6_final.log`) | met |
+| hold, SS and FF | >= 0 | +1.2 ps at FF, +6.1 ps at SS | e7504ed, 10 | met, 1.2 ps to spare |
+| slew and clock slew | 0.32 ns; 60 ps on clocks | worst 0.309 ns at SS; clock 36.3 ps at TT | e7504ed, 10 | met |
+| port skew | locked limits | core 40.0 of 45.5 ps, link 36.0 of 50 ps (SS) | e7504ed, 10 | met |
+| cells | about 50,000, at most 100,000 | 59,819 synthesized, 55,247 logic cells; 69,864 placed with buffers | e7504ed, 10 | within the limit, 20% over the estimate |
+| outline | 4:1 strip at 48% starting utilization | die 349.92 x 90.72 um (31,745 um2), core 345.6 x 86.4 um; 48.33% starting, 55.03% final | e7504ed, 10, `make check-util` | met |
+| pin sides and order | committed pin order | 1,242 pins, none out of order | e7504ed, 10, `make check-pins` | met |
+| power grid on M6 and M7 | at most 30% of tracks each | 15.5% and 12.4% | e7504ed, 10, `make check-grid` | met |
+| SLVT cells | at most 25% | 0.5% (356 of 69,864) | e7504ed, 10, `make check-vt` | met |
+| layers | nothing on M8, M9, V7, V8 | no shape on them in the GDS | e7504ed, 10, `make check-gds` | met |
+| DRC and LVS | no violation | 0 of 258 rules; 0 shorts, 0 of 70,825 nets open | e7504ed, 10 | met |
+| static IR drop | at most 3% per rail | 1.53% VDD, 1.54% VSS | e7504ed, 10 | met |
+| scan | 16 chains, one domain each, at most 1,024 flops | 13 core chains of 772 to 773, 2 link of 536 and 537, 1 ring of 110; 3,208 bits shifted through all 16 in the final netlist | e7504ed, 10, `make check-scan` | met |
+| four-state run | no control output unknown after reset | 0 of 7 on RTL, 1_synth.v and 6_final.v | e7504ed, 10, `make check-xprop` | met |
+| hand-off views | abstract and Liberty at SS and FF with an arc on every port | 32 problems: `scan_out[0]` to `[15]` have no arc in either Liberty view (functional mode holds them at 0 through the AND with `test_mode`) | e7504ed, 10, `make check-views` | open |
+| modes func and shift, crossings, equivalence | locked limits | sdc, constrained, exceptions, crossings, equiv and rtl pass | e7504ed, 10 | met |
+| power | reported | 180.1 mW in the workload, 152.7 mW of it in the macros | e7504ed, 10 | reported |
 
 The rate follows from 32 tags of four beats in flight over a round trip of 128 cycles
 plus a turnaround of 4: 128 / 132 = 0.969 beats per cycle. Sixteen tags would give 485.
@@ -76,12 +81,14 @@ The test command is `bash .ci/run` (`make ci`). It runs, from a clean checkout:
 SS and FF) and runs `signoff run signoff/sse.toml` with the own checks that the command
 does not make: scan shift through every chain, the four-state run, the head check and
 compare latency on RTL and netlists, the SLVT share, the M6 and M7 grid share, the GDS
-layers, pin order, utilization and the views. From an empty `build/` it takes about four
-hours at 4 threads (8 for detailed routing). Other targets: `make model` runs the two
+layers, pin order, utilization and the views. `make signoff SIGNOFF_FLAGS=--record`
+also writes the run's figures to `runs/signoff.csv`. From an empty `build/` it takes
+about three hours at 4 threads (8 for detailed routing). Other targets: `make model` runs the two
 Murphi models (outside CI), `make check-own-bad` shows every own check failing on its bad
 input and `make synth-tags16` counts cells at 16 tags. `make eco` runs the repair of the
-routed block (`flow/eco.tcl`), which is not in the chain: its detailed route still
-reports about a million markers in its first iteration (runs/08_frozen_rtl_signoff.rst).
+routed block (`flow/eco.tcl`, with the parasitics from `flow/eco_extract.tcl`), which is
+not in the chain: its detailed route stops with DRT-1231 on a pin of an untouched cell
+(runs/10_signoff_pass.rst).
 Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys 0.69 with
