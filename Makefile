@@ -250,8 +250,8 @@ $(OUT_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 	@mkdir -p $(LOG_DIR)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
 
-# Repair of the last violations on the routed database, to the margins of flow/eco.tcl. The
-# stage is not yet in the chain: the final views still read 6_route.odb.
+# Repair of the last violations on the routed database, to the margins of flow/eco.tcl, and
+# the drivers of long output port wires moved to their pins. The final views read its database.
 ECO_EXTRACT_INPUTS := flow/eco_extract.tcl $(OUT_DIR)/6_route.odb
 
 $(STAMP_DIR)/eco_extract.sha: $(ECO_EXTRACT_INPUTS) FORCE
@@ -271,7 +271,7 @@ $(OUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log
 
 # final views and timing
-FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(PLATFORM_DIR)/platform.sha $(OUT_DIR)/6_route.odb $(LIBS_SS) $(LIBS_FF)
+FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(PLATFORM_DIR)/platform.sha $(OUT_DIR)/6_eco.odb $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
@@ -321,6 +321,14 @@ $(eval $(call views_session,func,ss,$(LIBS_SS),$(VIEWS_DIR)/sse_top.lef))
 $(eval $(call views_session,func,ff,$(LIBS_FF)))
 $(eval $(call views_session,shift,ss,$(LIBS_SS)))
 $(eval $(call views_session,shift,ff,$(LIBS_FF)))
+
+# The abstract and the timing models are committed under views/, each naming its generator;
+# the sign-off compares the committed copies with the ones rebuilt from the routed block.
+COMMITTED_VIEWS_DIR := views
+.PHONY: update-views
+update-views: views
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(VIEWS_DIR)/sse_top.lef $(VIEWS_LIBS) $(COMMITTED_VIEWS_DIR)/
 
 # Every port is timed again on the routed block, one session per mode and corner.
 VIEWS_CHECK_THREADS ?= 3

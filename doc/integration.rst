@@ -688,6 +688,12 @@ Liberty of one corner and the constraints of one mode. With both corners loaded,
 model came out with the slow clock-to-output, which hides hold misses at the top level. The
 abstract is written once, by the functional SS session.
 
+The abstract and the four models are also committed under ``views/``. Each names its
+generator: a comment ahead of the LEF statements, and the ``comment`` attribute of each
+library. ``make update-views`` copies them from a build, and the sign-off's ``rebuilt``
+item compares the committed copies with the ones that ``make views`` rebuilds from the
+routed block (Liberty figures within 1% or 0.5 ps).
+
 A model holds a setup and a hold value from every input to each clock that captures it,
 given separately for a rising and a falling input. These are scalars for an ideal edge at
 the port. Every output has a rise and a fall clock-to-output table for each clock that
@@ -713,9 +719,15 @@ Ports held by case analysis, directly or through logic, have no arcs.
      - ``scan_en`` and ``test_mode`` at 1
      - ``scan_en`` and ``test_mode``
 
-On the routed block of trial B, ``scan_out[0]``, ``scan_out[1]``, ``scan_out[6]`` and
-``scan_in[1]`` have no arc in the shift mode either, in the block's own timing as in the
-views, so the top level cannot time them from these views. The cause has not been traced.
+In the shift mode the test enable of every clock gate is held at 1, and OpenSTA then drops
+the gate's unconditional CLK to GCLK arc, the only one with a rising edge. The flops behind
+the gates went untimed, and ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]`` and
+``scan_out[6]``, whose chains start or end on such flops, had no arc in the shift views.
+The shift sessions, and the reference session of the check, therefore take the SE pin of
+every clock gate as don't care (``set_logic_dc``). The arc has no condition, so its delay
+does not depend on SE, and the conditional arcs that SE selects between carry the falling
+edge only, which no flop uses. ``make check-views`` requires an arc on every scan port in
+the shift views.
 
 The model carries none of the block's port delays, external loads, derates or clock
 uncertainty, and the top level applies its own. Only the late clock-to-output is written,

@@ -27,6 +27,84 @@ set test_pins [get_ports {scan_en test_mode}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_R}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
+# Output port wires
+# A timing view tabulates each output's clock-to-output against the total capacitance of the
+# port's net, lumped at its driver, so the resistance of the wire from the driver to the pin
+# adds delay that the view leaves out: about R times the external load, of which a part is
+# made up by the wire's shielding of the driver. On the closing run's routed block the output
+# buffer of fab_tx_flit[253] drove 2.0 kOhm of wire, routed 83 um round to a pin 23 um away,
+# and the views read its clock-to-output 6.7 to 9.3 ps early at 10.3 fF of external load,
+# about 0.4 of R times that load. At 1 kOhm and the 6.5 fF that the views check adds to such
+# a net, 0.4 of R times the load is 2.6 ps, inside the check's 3 ps. The driver of each output
+# whose net has more than this resistance is moved to the pin, and the net is routed again.
+set port_wire_limit 1000.0
+
+# Resistance of each output port's net in a SPEF: the sum of its resistors, which is the
+# resistance from the driver to the pin where the net has no other load, and more where it has.
+proc port_wire_resistance {path} {
+    set channel [open $path r]
+    set found [dict create]
+    set section ""
+    set ports {}
+    set ohms 0.0
+    set nets 0
+    while {[gets $channel line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set section net
+            set ports {}
+            set ohms 0.0
+            incr nets
+        } elseif {$section eq ""} {
+            continue
+        } elseif {[string match {\*CONN*} $line]} {
+            set section conn
+        } elseif {[string match {\*CAP*} $line]} {
+            set section cap
+        } elseif {[string match {\*RES*} $line]} {
+            set section res
+        } elseif {[string match {\*END*} $line]} {
+            foreach port $ports {
+                dict set found $port $ohms
+            }
+            set section ""
+        } elseif {$section eq "conn" && [string match {\*P *} $line]} {
+            if {[llength $line] < 3} {
+                error "eco: unread connection '$line' in $path"
+            }
+            if {[lindex $line 2] eq "O"} {
+                lappend ports [lindex $line 1]
+            }
+        } elseif {$section eq "res" && [string trim $line] ne ""} {
+            if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+                error "eco: unread resistor '$line' in $path"
+            }
+            set ohms [expr {$ohms + [lindex $line 3]}]
+        }
+    }
+    close $channel
+    if {$nets == 0} {
+        error "eco: no net in $path"
+    }
+    return $found
+}
+
+proc long_port_wires {resistances block limit} {
+    set long [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $resistances $name]} {
+            error "eco: output $name has no net in the parasitics"
+        }
+        if {[dict get $resistances $name] > $limit} {
+            dict set long $name [dict get $resistances $name]
+        }
+    }
+    return $long
+}
+
 proc worst {delay corner} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
     if {[llength $paths] == 0} {
@@ -48,10 +126,16 @@ set slews_start [sta::max_slew_violation_count]
 set caps_start [sta::max_capacitance_violation_count]
 puts [format "eco: start setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew and %d capacitance violations" \
     $setup_start [worst min ff] [worst min ss] $slews_start $caps_start]
+set long_start [long_port_wires [port_wire_resistance $out/6_eco_start.spef] $block $port_wire_limit]
+puts [format "eco: start %d output port wires over %.0f ohm" [dict size $long_start] $port_wire_limit]
+dict for {name ohms} $long_start {
+    puts [format "eco:   %s %.0f ohm" $name $ohms]
+}
 
 # The stage passes the database through unchanged when the routed block meets every check
 # with its margins.
-if {$setup_start >= $setup_margin && $hold_start >= $hold_margin && $slews_start == 0 && $caps_start == 0} {
+if {$setup_start >= $setup_margin && $hold_start >= $hold_margin && $slews_start == 0 && $caps_start == 0
+    && [dict size $long_start] == 0} {
     puts "eco: margins met, database unchanged"
     write_db $out/6_eco.odb
     exit
@@ -88,11 +172,43 @@ repair_timing -setup -setup_margin $setup_margin -max_passes 50
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin $hold_margin
 
-# Unchanged cells are locked, so that legalization moves only new and resized cells.
+# The driver of each long output wire is put at its pin, inside the core, and legalized there.
+set core [$block getCoreArea]
+set moved [dict create]
+dict for {name ohms} $long_start {
+    set bterm [$block findBTerm $name]
+    set drivers {}
+    foreach term [[$bterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend drivers [$term getInst]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        error "eco: output $name has [llength $drivers] drivers, one expected"
+    }
+    set inst [lindex $drivers 0]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        error "eco: driver [$inst getName] of $name is [$inst getPlacementStatus], PLACED expected"
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    puts [format "eco: %s of %s moved from %.3f %.3f toward its pin, to %.3f %.3f before legalization" [$inst getName] $name \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $inst setLocation $x $y
+    dict set moved [$inst getName] 1
+}
+
+# Unchanged cells are locked, so that legalization moves only new, resized and moved cells.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED"
+    if {[dict exists $before_places $name] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved $name]
         && [lindex [dict get $before_places $name] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -112,7 +228,12 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-puts "eco: $added cells added, $resized resized"
+puts "eco: $added cells added, $resized resized, [dict size $moved] moved to their pins"
+dict for {name flag} $moved {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts [format "eco:   %s legalized at %.3f %.3f" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
 
 # Nets whose pins changed or whose cells moved lose their wires and are routed again.
 set dirty {}
@@ -275,9 +396,18 @@ set slews_end [sta::max_slew_violation_count]
 set caps_end [sta::max_capacitance_violation_count]
 puts [format "eco: end setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew and %d capacitance violations, %d router markers" \
     $setup_end [worst min ff] [worst min ss] $slews_end $caps_end $violations]
+set resistances_end [port_wire_resistance $out/6_eco_end.spef]
+set long_end [long_port_wires $resistances_end $block $port_wire_limit]
+puts [format "eco: end %d output port wires over %.0f ohm" [dict size $long_end] $port_wire_limit]
+dict for {name ohms} $long_end {
+    puts [format "eco:   %s %.0f ohm" $name $ohms]
+}
+dict for {name ohms} $long_start {
+    puts [format "eco:   %s %.0f ohm before, %.0f ohm after" $name $ohms [dict get $resistances_end $name]]
+}
 
 # A database with markers or violations is kept aside for inspection and fails the stage.
-if {$violations > 0 || $setup_end < 0.0 || $hold_end < 0.0 || $slews_end > 0 || $caps_end > 0} {
+if {$violations > 0 || $setup_end < 0.0 || $hold_end < 0.0 || $slews_end > 0 || $caps_end > 0 || [dict size $long_end] > 0} {
     file rename -force $out/6_eco.odb $out/6_eco_failed.odb
     puts "eco: FAIL, database kept as 6_eco_failed.odb"
     exit 1

@@ -8,7 +8,7 @@ foreach lib $::env(LIBS_SS) {
 foreach lib $::env(LIBS_FF) {
     read_liberty -corner ff $lib
 }
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 

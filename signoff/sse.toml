@@ -44,6 +44,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow"
 
+# hand-off views committed under views/ (written by flow/views.tcl, copied by make update-views)
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/sse/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/sse/views/*.lib"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -104,5 +113,19 @@ release = true
 name = "scan_chain_cut"
 build = "python3 scripts/scan_chains.py build/sse/scan_chains.txt --cut build/sse/6_final.v build/sse/6_final_cut.v && mv build/sse/6_final_cut.v build/sse/6_final.v"
 command = "make check-scan"
-says = "failing_chains"
+says = "failing_chains 2 of 16"
+release = true
+
+[[fault]]
+name = "committed_view_arc_dropped"
+build = "python3 scripts/views_check.py --write-bad remove 'fab_rx_flit[0]' views/sse_top_func_ss.lib views/arc_dropped.tmp && mv views/arc_dropped.tmp views/sse_top_func_ss.lib"
+fails = "rebuilt"
+release = true
+
+[[fault]]
+name = "built_view_arc_dropped"
+build = "python3 scripts/views_check.py --write-bad remove 'fab_rx_flit[0]' build/sse/views/sse_top_func_ss.lib build/sse/views/arc_dropped.tmp && mv build/sse/views/arc_dropped.tmp build/sse/views/sse_top_func_ss.lib"
+command = "make check-views"
+says = "fab_rx_flit[0] has hold to core_clk"
+needs = ["build/sse/6_final.spef", "build/sse/6_final.odb"]
 release = true
