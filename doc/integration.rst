@@ -7,10 +7,9 @@ notes give what the chip and the tiles must do for the engine to work as the int
 specification describes, and how the routed block is placed, powered, clocked and tested
 in the chip.
 
-Figures marked *signed off* were measured by the sign-off command on commit e7504ed in
-the run record "make signoff passes", and the closing run of a06e1df (run record "Closing
-run of make signoff") repeated them figure for figure. The clock table and the results of
-the hand-off checks come from that closing run.
+Figures marked *signed off* were measured by the sign-off command in the release run of
+commit 9aafe5b, release 1.0 (run record "Release run"). The clock table, the results of
+the hand-off checks and the comparison of the views come from the same run.
 
 Tiles and fabric
 ----------------
@@ -360,7 +359,7 @@ edge under the functional constraints, measured on the routed block with the flo
 parasitics, one corner in each session (``make clock-ports``, which writes
 ``build/sse/reports/clock_ports.txt``). Skew is the spread between the earliest and latest
 clock pin of a row. Sign-off reports the skew at the port registers only: 40.0 ps of 45.5
-ps for ``core_clk`` and 36.0 ps of 50 ps for ``link_clk`` at SS, signed off.
+ps for ``core_clk`` and 36.1 ps of 50 ps for ``link_clk`` at SS, signed off.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +374,14 @@ ps for ``core_clk`` and 36.0 ps of 50 ps for ``link_clk`` at SS, signed off.
      - port registers
      - SS
      - 912
-     - 237.5, 255.6, 289.2
+     - 237.6, 255.6, 289.3
      - 51.7
    * - ``core_clk``
      - port registers
      - TT
      - 912
      - 179.1, 193.9, 224.8
-     - 45.8
+     - 45.7
    * - ``core_clk``
      - port registers
      - FF
@@ -393,44 +392,44 @@ ps for ``core_clk`` and 36.0 ps of 50 ps for ``link_clk`` at SS, signed off.
      - macros
      - SS
      - 34
-     - 216.2, 235.2, 249.0
-     - 32.8
+     - 216.2, 235.1, 248.7
+     - 32.5
    * - ``core_clk``
      - macros
      - TT
      - 34
-     - 163.0, 177.2, 188.6
-     - 25.5
+     - 163.0, 177.1, 188.2
+     - 25.2
    * - ``core_clk``
      - macros
      - FF
      - 34
-     - 132.8, 145.2, 154.8
-     - 22.1
+     - 132.8, 145.1, 154.6
+     - 21.8
    * - ``link_clk``
      - port registers
      - SS
      - 529
-     - 153.0, 186.3, 210.3
+     - 152.9, 186.3, 210.2
      - 57.3
    * - ``link_clk``
      - port registers
      - TT
      - 529
-     - 112.3, 142.7, 167.7
-     - 55.3
+     - 112.2, 142.7, 167.6
+     - 55.4
    * - ``link_clk``
      - port registers
      - FF
      - 529
-     - 89.5, 118.8, 144.4
+     - 89.4, 118.7, 144.4
      - 55.0
    * - ``link_clk``
      - macros
      - SS
      - 8
-     - 142.6, 148.9, 155.9
-     - 13.3
+     - 142.5, 148.8, 155.9
+     - 13.4
    * - ``link_clk``
      - macros
      - TT
@@ -441,7 +440,7 @@ ps for ``core_clk`` and 36.0 ps of 50 ps for ``link_clk`` at SS, signed off.
      - macros
      - FF
      - 8
-     - 81.9, 92.8, 98.6
+     - 81.8, 92.7, 98.5
      - 16.7
    * - ``ring_clk``
      - port registers
@@ -453,7 +452,7 @@ ps for ``core_clk`` and 36.0 ps of 50 ps for ``link_clk`` at SS, signed off.
      - port registers
      - TT
      - 70
-     - 47.0, 50.9, 52.9
+     - 47.1, 51.0, 52.9
      - 5.9
    * - ``ring_clk``
      - port registers
@@ -606,7 +605,7 @@ back in plain OpenSTA inside the hand-off folder, with the kit's Liberty, ``sse_
 and ``sse_top.spef`` only. The slack at every port and at the 20 worst endpoints of each
 path group, at each corner, must equal that of the committed constraints on the routed
 block within 0.01 ps, and the file must source nothing and name no file of the project or
-the sign-off. In the closing run of a06e1df the read-back compared 2,870 lines of the
+the sign-off. In the release run of 9aafe5b the read-back compared 2,870 lines of the
 functional mode and 2,900 of the shift mode, and none differed (largest 0.000 ps).
 
 Platform script
@@ -640,7 +639,7 @@ Checks of the hand-off
      - the abstract against the routed DEF: outline, every pin's name, direction, layer
        and shapes, an obstruction over every wire and via of each layer used, nothing on
        M8, M9, V7 or V8
-     - PASS, 1,244 pins, 7 layers, 2,355,984 shapes, none uncovered
+     - PASS, 1,244 pins, 7 layers, 2,355,960 shapes, none uncovered
    * - read-back in ``make handoff``
      - each mode's hand-off constraints against the committed ones, as above
      - PASS, 0 of 2,870 and 0 of 2,900 lines differ
@@ -732,9 +731,9 @@ the shift views.
 The model carries none of the block's port delays, external loads, derates or clock
 uncertainty, and the top level applies its own. Only the late clock-to-output is written,
 and the top level reads the same table for its early analysis. On the routed block the
-early clock-to-output is lower than the table, by up to 99.7 ps at SS and 52.4 ps at FF in
-the functional mode (on ``phy_rx_ready``) and by up to 28.3 ps and 15.3 ps in the shift
-mode. A hold check at the top level must keep that margin on paths from these outputs, or
+early clock-to-output is lower than the table, by up to 178.5 ps at SS and 86.9 ps at FF in
+the functional mode (on ``phy_rx_ready``) and by up to 25.8 ps and 15.8 ps in the shift
+mode (table below). A hold check at the top level must keep that margin on paths from these outputs, or
 time the block flat.
 
 The views read a copy of the mode's constraints without its ``set_driving_cell`` and
@@ -770,14 +769,25 @@ ps, so they agree to 0.001 ps. A clock-to-output table holds the block's own lat
 at its own net capacitance plus the change of the output driver's delay from that
 capacitance to the index value. ``write_timing_model`` takes that change from the driver's
 table at a fixed input slew with the whole load lumped at the driver, while the routed
-block drives the extracted net with the extra load at the port. The two differ by the
-shielding of the port wire, which grows with the wire and with the load. Comparing at an
-index point keeps the interpolation of the table out of the figure. The largest difference
-found is 2.2 ps, on ``fab_tx_flit[171]`` with 4.1 fF of its own net, where the view is the
-faster. The 3 ps limit covers it and stays well below the 8 ps hold uncertainty of the
-constraints, so a difference that the check allows is covered by the top-level margin.
+block drives the extracted net with the extra load at the port. The two differ by the delay
+of the port wire's resistance into the external load, less the wire's shielding of the
+driver, and the difference grows with the wire's resistance and with the load. Comparing at
+an index point keeps the interpolation of the table out of the figure. The 3 ps limit stays
+well below the 8 ps hold uncertainty of the constraints, so a difference that the check
+allows is covered by the top-level margin.
 
-.. list-table:: ``make views check-views`` of e224e79 on the routed block of trial B
+The wire's resistance is bounded in the layout. On the closing run's routed block of
+a06e1df the output buffer of ``fab_tx_flit[253]`` drove 2.0 kOhm of wire, routed 83 um
+round to a pin 23 um away, and the views read that port 6.7 to 9.3 ps early at 10.3 fF of
+external load, about 0.4 of the product of resistance and load. At 1 kOhm and the 6.5 fF
+that the check adds to such a net, 0.4 of that product is 2.6 ps, inside the tolerance. The
+ECO stage (``flow/eco.tcl``) therefore moves the driver of every output whose extracted net
+has more than 1 kOhm to its pin and routes the net again, and fails if any output is still
+over 1 kOhm after its own extraction. On that block it moved four output buffers, and
+``fab_tx_flit[253]`` fell from 2,025 to 201 ohm, ``fab_tx_flit[255]`` from 1,131 to 228,
+``phy_tx_data[24]`` from 1,022 to 173 and ``fab_tx_flit[233]`` from 1,000 to 117.
+
+.. list-table:: ``make check-views`` in the release run of 9aafe5b
    :header-rows: 1
 
    * - View
@@ -786,20 +796,20 @@ constraints, so a difference that the check allows is covered by the top-level m
      - Early clock-to-output below the table
    * - functional, SS
      - 3,692
-     - -2.16 ps (``fab_tx_flit[171]``)
-     - up to 99.7 ps
+     - -2.36 ps (``phy_tx_data[190]``)
+     - up to 178.5 ps
    * - functional, FF
      - 3,692
-     - -1.74 ps (``fab_tx_flit[140]``)
-     - up to 52.4 ps
+     - -1.87 ps (``phy_tx_data[190]``)
+     - up to 86.9 ps
    * - shift, SS
-     - 3,714
-     - -2.16 ps (``fab_tx_flit[171]``)
-     - up to 28.3 ps
+     - 3,724
+     - -2.36 ps (``phy_tx_data[190]``)
+     - up to 25.8 ps
    * - shift, FF
-     - 3,714
-     - -1.74 ps (``fab_tx_flit[140]``)
-     - up to 15.3 ps
+     - 3,724
+     - -1.87 ps (``phy_tx_data[190]``)
+     - up to 15.8 ps
 
 Estimates from the typical memory models
 ----------------------------------------
@@ -809,7 +819,8 @@ unchanged at every corner with a derate of 10% instead of 5%. The following figu
 on that view and are estimates:
 
 - the setup and hold slack of every path into or out of a macro at SS and FF, among them
-  the thinnest figure of the signed-off run, hold +1.2 ps at FF into a fail log macro,
+  hold into the fail log macros, which was the thinnest figure (+1.2 ps at FF) before the
+  ECO stage's hold repair,
 - the clock latency and skew at the macro clock pins in the table above,
 - the 152.7 mW of macro power in the workload, signed off,
 - the static IR drop, which is computed at the workload's power with the macros included

@@ -157,3 +157,12 @@ Runs
      - 0
      - 0 (258 rules)
      - 9,785
+   * - :doc:`13_release_run`
+     - 9aafe5b (RTL 00aad90), release 1.0
+     - ``make signoff`` from a fresh clone with the ECO stage in the chain: SIGNOFF PASS (29 checks, outline goal met), every own check passing; then ``signoff run --release``
+     - +9.8 ps
+     - 0
+     - +3.7 ps
+     - 0
+     - 0 (258 rules)
+     - 9,786

@@ -1,0 +1,270 @@
+Release 1.0
+===========
+
+Release 1.0 of ``sse_top`` is commit 9aafe5b, with the RTL frozen at 00aad90. The run
+record "Release run" (``runs/13_release_run.rst``) signs it off:
+``make -j3 THREADS=4 signoff SIGNOFF_FLAGS=--record`` from a fresh clone of 9aafe5b with
+an empty ``build/``, then ``signoff run signoff/sse.toml --release`` on that build. Every
+figure below comes from that run unless its row names another.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   make signoff:          SIGNOFF PASS sse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff run --release: SIGNOFF PASS sse: 31 passed; not applicable: frozen, antenna, levels
+
+The release run plants the project's own faults in copies of the project and its build,
+and each turned a passing item into a failing one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Caught by
+   * - ``head_every_second_cycle``
+     - the head loop of ``u_rob`` takes at most every second cycle (patch of the RTL)
+     - ``scripts/latency_check.sh``, ``latency_check FAIL``
+   * - ``compare_stage_added``
+     - one more pipeline stage between the take and the fail flag of ``u_compare`` (patch
+       of the RTL)
+     - ``scripts/latency_check.sh``, ``latency_check FAIL``
+   * - ``scan_chain_cut``
+     - chain 0 cut in its middle and one flop of chain 1 bypassed in ``6_final.v``
+     - ``make check-scan``, ``failing_chains 2 of 16``
+   * - ``committed_view_arc_dropped``
+     - the first arc of ``fab_rx_flit[0]`` removed from the committed
+       ``views/sse_top_func_ss.lib``
+     - the sign-off's ``rebuilt`` item
+   * - ``built_view_arc_dropped``
+     - the same arc removed from the rebuilt ``build/sse/views/sse_top_func_ss.lib``
+     - ``make check-views``, ``fab_rx_flit[0] has hold to core_clk``
+
+Rebuilding
+----------
+
+From a clone of the release commit, with the tools of the README:
+
+.. code-block:: text
+
+   make -j3 THREADS=4 signoff SIGNOFF_FLAGS=--record
+   signoff run signoff/sse.toml --release
+
+The first command builds the block to GDS, the views and the hand-off, runs the sign-off
+command and then every own check, and exits 0 only if all pass. It took 4 h 5 min at 4
+threads, with 8 for detailed routing and for the ECO stage's routing. The stages repeat
+exactly at these thread counts. The second command runs every check again with the faults
+above and allows nothing open.
+
+The views land in ``build/sse/views/`` (abstract and the four timing models) and the whole
+hand-off in ``build/handoff/`` with its manifest. The abstract and the timing models are
+also committed under ``views/``; the sign-off's ``rebuilt`` item compares them with the
+rebuilt ones, and ``make update-views`` replaces them after a change of the layout.
+
+Hand-off contents
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/``
+     - Contents
+     - Committed
+   * - ``sse_top.gds``
+     - routed layout in the seven-layer map, with the kit's cell layouts; the SRAM macros
+       are empty cells of their own names
+     - no
+   * - ``sse_top.def``
+     - routed DEF
+     - no
+   * - ``sse_top.lef``
+     - abstract: outline, 1,244 pins, an obstruction over the whole die on M1 to M7
+     - ``views/sse_top.lef``
+   * - ``sse_top_func_ss.lib``, ``sse_top_func_ff.lib``
+     - timing models of the functional mode at SS and FF
+     - ``views/``
+   * - ``sse_top_shift_ss.lib``, ``sse_top_shift_ff.lib``
+     - timing models of the shift mode at SS and FF
+     - ``views/``
+   * - ``sse_top.v``
+     - final netlist without tap, fill and decap cells and without supply ports
+     - no
+   * - ``sse_top.spef``
+     - parasitics of the routed block, for SS, TT and FF (one set of extraction rules)
+     - no
+   * - ``sse_top_func.sdc``, ``sse_top_shift.sdc``
+     - self-contained constraints of each mode, every figure expanded
+     - no (written from ``constraints/``)
+   * - ``sse_top_pins.txt``
+     - every signal pin with its edge, order, layer and centre
+     - no
+   * - ``sse_top_scan_chains.txt``
+     - the 16 chains with their clock and flops in shift order
+     - no
+   * - ``platform.tcl``
+     - set-up script of the seven-layer platform, runnable on its own
+     - ``flow/platform.tcl``
+   * - ``sse_top_manifest.txt``
+     - commit, tree state, SHA-256 and size of every other file
+     - no
+
+The integration notes give each view's use, corners and conditions, the placement and pin
+order, power, the clocks at the ports, resets, test pins and chains.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release run
+     - Judged by
+   * - compare rate, sustained, R = 128
+     - at least 950 beats per 1,000 cycles
+     - 969
+     - goals (bench on RTL)
+   * - bench runs, coverage
+     - every run passes; 90% lines and branches
+     - 12 of 12; 934 of 934 lines, 413 of 413 branches
+     - bench, coverage
+   * - mutants
+     - 85% of all, 70% of control
+     - 30 of 30, 20 of 20
+     - mutants
+   * - bench on the synthesized and final netlists
+     - every run
+     - 24 of 24
+     - gatesim
+   * - equivalence
+     - RTL, synthesized and final netlist
+     - 593 of 593 outputs; every register, 11,224 against the synthesized netlist and 11,304 against the RTL (``scan_en`` at 0)
+     - equiv, rtl
+   * - setup, core_clk 909 ps at SS
+     - at least 0
+     - +9.8 ps, func and shift
+     - slack
+   * - hold, FF and SS
+     - at least 0
+     - +3.7 ps at FF, +11.4 ps at SS
+     - slack
+   * - slew, capacitance
+     - 0.32 ns; Liberty limits
+     - worst 0.301 ns at SS; worst 16.4 fF of 23.04
+     - electrical
+   * - clock slew
+     - 60 ps
+     - 36.3 ps at TT
+     - clocks
+   * - port skew
+     - 45.5 ps core, 50 ps link
+     - 40.0 ps, 36.1 ps at SS
+     - clocks
+   * - die area
+     - at most 31,745 um2 (goal)
+     - 31,744.74 um2 (349.92 x 90.72 um)
+     - goals
+   * - utilization
+     - 48% starting, within 1 point
+     - 48.33% starting, 55.04% final
+     - make check-util
+   * - cells
+     - at most 100,000 planned
+     - 59,819 synthesized, 69,876 placed, 55,247 logic
+     - size
+   * - DRC
+     - no violation
+     - 0 over 258 rules
+     - drc
+   * - LVS
+     - no short or open
+     - 0 shorts, 0 of 70,837 nets open
+     - lvs
+   * - static IR drop
+     - 3% per rail
+     - 1.53% VDD, 1.54% VSS
+     - ir
+   * - power in the workload
+     - reported
+     - 180.1 mW, 152.7 mW of it in the macros
+     - power
+   * - grid share of M6 and M7
+     - at most 30%
+     - 15.5%, 12.4%
+     - make check-grid
+   * - SLVT share
+     - at most 25%
+     - 0.5%
+     - make check-vt
+   * - layers above M7
+     - none
+     - no shape on M8, M9, V7, V8
+     - make check-gds, routing
+   * - scan
+     - 16 chains, at most 1,024 flops each
+     - 3,208 bits through all 16 chains of the final netlist
+     - make check-scan
+   * - fail flag after the take
+     - at most 8 core cycles
+     - 6 cycles for every take, RTL and both netlists
+     - make check-latency
+   * - four-state run
+     - no control output unknown after reset
+     - 0 of 7, RTL and both netlists
+     - make check-xprop
+   * - pins
+     - committed order
+     - 1,242 in order
+     - make check-pins
+   * - timing views against the routed block
+     - 3 ps
+     - largest -2.36 ps (SS), -1.87 ps (FF)
+     - make check-views
+   * - committed views
+     - equal to the rebuilt ones
+     - 5 of 5, 0 entries differ
+     - rebuilt
+   * - abstract against the routed DEF
+     - every pin and obstruction
+     - 1,244 pins, 7 layers, none uncovered
+     - make check-abstract
+   * - hand-off constraints read back
+     - 0.01 ps
+     - 0 of 2,870 (func) and 0 of 2,900 (shift) lines differ
+     - make handoff
+
+Known limits
+------------
+
+- The three SRAM macros have a typical timing view only, read at every corner with a 10%
+  derate. Slack on paths into and out of the macros, the macro clock arrivals, the macro
+  power and the IR drop rest on that view and on the static power that the specification
+  assumes, and are estimates.
+- Hold at FF has 3.7 ps of margin. Flat timing of a block inside a chip can read hold a
+  few picoseconds worse than the block alone, so a chip that uses these views for hold
+  should also time the block flat (``sse_top.v``, ``sse_top.spef`` and the hand-off
+  constraints).
+- The timing models carry the late clock-to-output only. The block's early
+  clock-to-output lies up to 178.5 ps (SS) and 86.9 ps (FF) below the tables in the
+  functional mode, so a hold check at the top on paths from the block's outputs must keep
+  that margin or time the block flat.
+- The models lump the load of each output at its driver. The check of the views allows
+  3 ps between a table and the routed block, and the ECO stage keeps every output port
+  wire at or below 1 kOhm so that the lumped table stays within it (integration notes,
+  "Checking the views").
+- The block uses all seven metal layers; no chip routing may cross it.
+- The sign-off's DRC runs the kit's deck on a sample of the die's windows (70 of 350 in a
+  run) and leaves aside the markers of 15 rules that the kit's own cells break; ASAP7 has
+  no LVS deck, so LVS traces the layout's metal and vias to the cells' pins and extracts no
+  device.
+- Equivalence of RTL and netlists is proved with ``scan_en`` at 0; the scan paths are
+  checked by shifting every chain of the final netlist (``make check-scan``).
+- Power comes from an activity run without cell delays, so glitch power is left out.
+- Continuous integration runs the flow through global placement; the routed block is built
+  and judged only by ``make signoff``.
+- Not seen failing on a bad input: the ECO stage's end gate as a whole (its port wire part
+  reported the four long wires on the parasitics before the repair), the placement check's
+  macro cases other than an overlap, and the bench's check of the core reset assertion.
