@@ -20,15 +20,16 @@ edge, has 27 resistors in a chain with 2,025 ohm in all and 12.7 fF, routed 83 u
 to a pin 23 um away. The external load of the compared index point was 10.3 fF, and the
 difference, 7 to 9 ps, is about 0.4 of the product of resistance and load, the wire delay
 that a table lumped at the driver leaves out, less the wire's shielding. Of the 609 output
-nets of that block, only four had more than 1 kOhm (median 236 ohm), and the next largest
-difference in the check was below 3 ps.
+nets of that block, only four had more than 1 kOhm (median 236 ohm), and every other port
+was within the 3 ps in that check.
 
 The ECO stage now moves the driver of every output whose net has more than 1 kOhm in the
 extraction that the stage starts from to its pin (clamped into the core), legalizes it
 with every other old cell locked, routes its nets again and fails if any output is still
 over 1 kOhm after its own extraction (integration notes, "Checking the views"). It was
 tried on a copy of the closing run's ``6_route.odb`` and ``6_eco_start.spef`` before the
-run (``make eco``, THREADS=4, 8 router threads, 41 minutes):
+run (``make eco`` with the databases upstream of the stage marked as up to date, THREADS=4,
+8 router threads, 41 minutes):
 
 .. code-block:: text
 
@@ -49,8 +50,9 @@ Router markers 307, 12, 9, 0. On that block ``make final views check-views`` gav
 ``drc`` and ``lvs``, which found no GDS since none had been built; after ``make gds``,
 ``--only drc,lvs`` passed both. The views of that block were committed under ``views/``
 in 9aafe5b. The release faults were tried on copies of that build and of the closing
-run's build with ``release`` set to false in a scratch copy of the configuration: each was
-caught.
+run's build with ``release`` set to false in a scratch copy of the configuration. The
+scan fault expected the text ``failing_chains``, which the clean run prints too, so the
+command rejected it; with ``failing_chains 2 of 16`` it and the other four were caught.
 
 Stages
 ------
