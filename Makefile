@@ -296,12 +296,14 @@ $(OUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --top sse_top --out $@ 2>&1 | tee $(LOG_DIR)/6_gds.log
 	$(PYTHON_EXE) scripts/gds_layers.py $@
 
-# hand-off views: the abstract and one timing model per mode and corner, each in a session of its own
+# hand-off views: the abstract and a late and an early timing model per mode and corner, each mode and
+# corner in a session of its own
 .PHONY: views check-views
 
 VIEWS_DIR := $(OUT_DIR)/views
 VIEWS_BLOCK := $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.spef
-VIEWS_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sse_top_$(mode)_$(corner).lib))
+VIEWS_LIBS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sse_top_$(mode)_$(corner).lib \
+    $(VIEWS_DIR)/sse_top_$(mode)_$(corner)_early.lib))
 
 views: $(VIEWS_DIR)/sse_top.lef $(VIEWS_LIBS)
 
@@ -312,7 +314,7 @@ VIEWS_INPUTS_$(1)_$(2) := flow/views.tcl flow/chains.tcl constraints/$(1).sdc /o
 $(STAMP_DIR)/views_$(1)_$(2).sha: $$(VIEWS_INPUTS_$(1)_$(2)) FORCE
 	$$(call stamp,$$(VIEWS_INPUTS_$(1)_$(2)))
 
-$(4) $(VIEWS_DIR)/sse_top_$(1)_$(2).lib &: $(STAMP_DIR)/views_$(1)_$(2).sha
+$(4) $(VIEWS_DIR)/sse_top_$(1)_$(2).lib $(VIEWS_DIR)/sse_top_$(1)_$(2)_early.lib &: $(STAMP_DIR)/views_$(1)_$(2).sha
 	@mkdir -p $(LOG_DIR)
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$(1)_$(2).log
 endef
@@ -358,7 +360,7 @@ HANDOFF_WORK := $(OUT_DIR)/handoff
 LIBS_TT := $(foreach vt,LVT RVT SLVT,$(call cell_libs,$(vt),TT)) $(MACRO_LIBS)
 export LIBS_TT
 
-HANDOFF_VIEWS := $(VIEWS_DIR)/sse_top.lef $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/sse_top_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(VIEWS_DIR)/sse_top.lef $(VIEWS_LIBS)
 HANDOFF_BLOCK := $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.spef
 HANDOFF_SDC_INPUTS := flow/handoff.tcl flow/handoff_timing.tcl flow/chains.tcl /opt/signoff/sdc.tcl \
     constraints/func.sdc constraints/shift.sdc $(HANDOFF_BLOCK) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
@@ -408,6 +410,18 @@ $(HANDOFF_DIR)/sse_top_manifest.txt: $(STAMP_DIR)/handoff.sha
 	diff <(cd $(PLATFORM_DIR) && find . -type f ! -name platform.sha | sort | xargs sha256sum) \
 	    <(cd $(HANDOFF_WORK)/platform && find . -type f | sort | xargs sha256sum)
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $@
+
+# hold from one block output into a flop of the top level, read through the hand-off folder's models
+# (early and late), the late model alone and the flat netlist with its parasitics
+EXAMPLE_PORT ?= phy_rx_ready
+.PHONY: top-hold-example
+top-hold-example: $(HANDOFF_DIR)/sse_top_manifest.txt
+	@mkdir -p $(LOG_DIR)
+	for reading in models late flat; do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) EXAMPLE_WORK=$(OUT_DIR)/example EXAMPLE_READING=$$reading EXAMPLE_CORNER=ff \
+	    EXAMPLE_PORT=$(EXAMPLE_PORT) CELL_LIBS="$(LIBS_FF)" sta -no_splash -exit scripts/top_hold_example.tcl || exit 1; \
+	done 2>&1 | tee $(LOG_DIR)/9_top_hold_example.log
+	grep '^example: ' $(LOG_DIR)/9_top_hold_example.log
 
 check-abstract:
 	python3 scripts/abstract_check.py $(VIEWS_DIR)/sse_top.lef $(OUT_DIR)/6_final.def

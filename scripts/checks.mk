@@ -80,6 +80,11 @@ check-own-bad:
 	@python3 scripts/views_check.py --write-bad move 'scan_out[3]' $(VIEWS_DIR)/sse_top_shift_ss.lib $(BAD_DIR)/views_moved.lib
 	@$(call expect_exit,views_removed,1,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) func_ss=$(BAD_DIR)/views_removed.lib,fab_rx_flit\[0\] has hold to core_clk)
 	@$(call expect_exit,views_moved,1,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) shift_ss=$(BAD_DIR)/views_moved.lib,scan_out\[3\] clock-to-output)
+	@python3 scripts/views_check.py --write-bad remove 'phy_rx_ready' $(VIEWS_DIR)/sse_top_func_ff_early.lib $(BAD_DIR)/views_early_removed.lib
+	@python3 scripts/views_check.py --write-bad move 'phy_rx_ready' $(VIEWS_DIR)/sse_top_func_ff_early.lib $(BAD_DIR)/views_early_moved.lib
+	@$(call expect_exit,views_early_removed,1,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) func_ff=$(VIEWS_DIR)/sse_top_func_ff.lib func_ff_early=$(BAD_DIR)/views_early_removed.lib,phy_rx_ready has a late clock-to-output from link_clk rise.*and no early one)
+	@$(call expect_exit,views_early_moved,1,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) func_ff=$(VIEWS_DIR)/sse_top_func_ff.lib func_ff_early=$(BAD_DIR)/views_early_moved.lib,func_ff_early: phy_rx_ready clock-to-output)
+	@$(call expect_exit,views_early_missing,1,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) func_ff=$(VIEWS_DIR)/sse_top_func_ff.lib,func_ff: no early model)
 	@$(call expect_exit,views_swapped,1,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) func_ss=$(VIEWS_DIR)/sse_top_func_ff.lib func_ff=$(VIEWS_DIR)/sse_top_func_ss.lib,not below)
 	@$(call expect_exit,views_m8,1,python3 scripts/views_check.py $(CHECK_ODB) $(CHECK_SPEF) $(BAD_DIR)/views_m8.lef func_ss=$(VIEWS_DIR)/sse_top_func_ss.lib,has a shape on M8)
 	@$(call expect_exit,views_unreadable,2,python3 scripts/views_check.py $(VIEWS_ARGUMENTS) func_ss=$(BAD_DIR)/unreadable.v)

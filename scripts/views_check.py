@@ -640,7 +640,7 @@ class Differences:
                                  f"on the routed block, {difference:+.2f} ps (tolerance {TOLERANCE:g} ps)")
 
     def early(self, name, what, view, reference):
-        # the view has one table, written from the late arrival, so the early one is reported only
+        # how far the late table lies above the early clock-to-output, which the early model carries
         if view - reference > self.early_gap[0]:
             self.early_gap = (view - reference, f"{name} {what}")
 
@@ -651,7 +651,8 @@ class Differences:
             self.problems.append(f"{self.label}: {name} has {what} in the view and none on the routed block")
 
 
-def compare_views(label, model, reference, problems):
+def compare_views(label, model, reference, problems, side="max"):
+    # a late model is compared with the latest arrivals of the routed block, an early one with the earliest
     differences = Differences(label, problems)
     loads = output_loads(model)
     for name, direction in sorted(reference.ports.items()):
@@ -699,10 +700,13 @@ def compare_views(label, model, reference, problems):
                 table = view_launches[key][transition]
                 sides = reference_launches[key][transition]
                 index = loads.get(name, 0.0) + own_capacitance(model, name)
-                if "max" in sides:
-                    differences.compare(name, f"{what}, {transition}, {index:g} fF", table_at(table, index),
-                                        sides["max"])
-                if "min" in sides:
+                if side not in sides:
+                    differences.presence(name, f"{what}, {transition}, {'late' if side == 'max' else 'early'}",
+                                         True, False)
+                    continue
+                differences.compare(name, f"{what}, {transition}, {index:g} fF", table_at(table, index),
+                                    sides[side])
+                if side == "max" and "min" in sides:
                     differences.early(name, f"{what}, {transition}, {index:g} fF", table_at(table, index),
                                       sides["min"])
 
@@ -713,15 +717,33 @@ def compare_views(label, model, reference, problems):
             differences.presence(name, what, source in view_throughs, source in reference_throughs)
             for transition in sorted(set(view_throughs.get(source, {})) & set(reference_throughs.get(source, {}))):
                 sides = reference_throughs[source][transition]
-                if "max" in sides:
+                if side in sides:
                     index = loads.get(name, 0.0) + own_capacitance(model, name)
                     differences.compare(name, f"path from {source}, {transition}, {index:g} fF",
-                                        table_at(view_throughs[source][transition], index), sides["max"])
+                                        table_at(view_throughs[source][transition], index), sides[side])
     if label.startswith("shift_"):
         for name in sorted(reference.ports):
             if SCAN_PORT.match(name) and not model.arcs(name):
                 problems.append(f"{label}: {name} is a scan port and has no arc in the shift view")
     return differences
+
+
+def compare_pair(label, late, early, problems):
+    # every clock-to-output and path through of the late model must have its early table
+    compared = 0
+    for name in sorted(late.pins):
+        for kind, late_arcs, early_arcs in (("clock-to-output from", late.launches(name), early.launches(name)),
+                                            ("path from", late.throughs(name), early.throughs(name))):
+            for key, tables in sorted(late_arcs.items()):
+                what = f"{kind} {' '.join(key) if isinstance(key, tuple) else key}"
+                for transition in sorted(tables):
+                    compared += 1
+                    if transition not in early_arcs.get(key, {}):
+                        problems.append(f"{label}: {name} has a late {what}, {transition}, and no early one")
+            for key in sorted(set(early_arcs) - set(late_arcs)):
+                problems.append(f"{label}: {name} has an early {kind} {' '.join(key) if isinstance(key, tuple) else key} "
+                                f"and no late one")
+    return compared
 
 
 def parse_lef(path):
@@ -840,9 +862,10 @@ def main():
     views = {}
     for item in arguments.views:
         label, _, path = item.partition("=")
-        mode, _, corner = label.partition("_")
-        if mode not in MODES or corner not in CORNERS or not path:
-            raise CheckError(f"'{item}' is no MODE_CORNER=PATH")
+        parts = label.split("_")
+        if len(parts) not in (2, 3) or parts[0] not in MODES or parts[1] not in CORNERS or not path \
+                or parts[2:] not in ([], ["early"]):
+            raise CheckError(f"'{item}' is no MODE_CORNER=PATH or MODE_CORNER_early=PATH")
         views[label] = path
     for path in [arguments.database, arguments.parasitics, arguments.lef] + list(views.values()):
         if not os.path.isfile(path):
@@ -853,19 +876,26 @@ def main():
     # reference sessions on the routed block
     problems = read_back(list(views.values()))
     labels = list(views)
-    pending = list(labels)
+    bases = list(dict.fromkeys(label.removesuffix("_early") for label in labels))
+    for base in bases:
+        if base not in models:
+            problems.append(f"{base}: an early model is given without its late model")
+        elif f"{base}_early" not in models:
+            problems.append(f"{base}: no early model beside the late one")
+    session_models = {base: models.get(base) or models[f"{base}_early"] for base in bases}
+    pending = list(bases)
     running = []
     references = {}
     seconds = {}
     while pending or running:
         while pending and len(running) < arguments.jobs:
             label = pending.pop(0)
-            running.append(start_session(label, models[label], arguments, arguments.work))
+            running.append(start_session(label, session_models[label], arguments, arguments.work))
         session = running.pop(0)
         seconds[session["label"]] = wait_session(session)
         references[session["label"]] = Reference(session["label"], session["records"])
 
-    first = references[labels[0]]
+    first = references[bases[0]]
     ports, supplies, die = first.ports, first.supplies, first.die
     check_lef(lef, die, ports, supplies, problems)
     inputs = sum(1 for direction in ports.values() if direction == "input")
@@ -873,22 +903,31 @@ def main():
           f"LEF {TOP} {lef['size'][0]:g} by {lef['size'][1]:g} um, die {die[0]:g} by {die[1]:g} um")
 
     for mode in MODES:
-        if f"{mode}_ss" in models and f"{mode}_ff" in models:
-            compared = compare_corners(mode, models[f"{mode}_ss"], models[f"{mode}_ff"], ports, problems)
-            print(f"{mode}: {compared} outputs compared between the slow and the fast view")
+        for suffix in ("", "_early"):
+            if f"{mode}_ss{suffix}" in models and f"{mode}_ff{suffix}" in models:
+                compared = compare_corners(f"{mode}{suffix}", models[f"{mode}_ss{suffix}"],
+                                           models[f"{mode}_ff{suffix}"], ports, problems)
+                print(f"{mode}{suffix}: {compared} outputs compared between the slow and the fast view")
+    for base in bases:
+        if base in models and f"{base}_early" in models:
+            compared = compare_pair(f"{base}_early", models[base], models[f"{base}_early"], problems)
+            print(f"{base}_early: {compared} late tables paired with an early one")
     for label in labels:
         counts = check_model(label, models[label], ports, supplies, problems)
-        reference = references[label]
-        differences = compare_views(label, models[label], reference, problems)
+        base = label.removesuffix("_early")
+        reference = references[base]
+        side = "min" if label.endswith("_early") else "max"
+        differences = compare_views(label, models[label], reference, problems, side)
         largest, where = differences.largest
         print(f"{label}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
         gap, gap_where = differences.early_gap
-        session = f"{seconds[label]:.0f} s" if seconds[label] else "reused"
+        session = f"{seconds[base]:.0f} s" if seconds[base] else "reused"
         print(f"{label}: {differences.compared} values compared, held by case analysis "
               f"{' '.join(sorted(reference.held)) or 'none'}, largest difference {largest:+.2f} ps"
               f"{' at ' + where if where else ''}, reference session {session}")
-        print(f"{label}: early clock-to-output below the view by up to {gap:.2f} ps"
-              f"{' at ' + gap_where if gap_where else ''}")
+        if side == "max":
+            print(f"{label}: early clock-to-output below the late table by up to {gap:.2f} ps"
+                  f"{' at ' + gap_where if gap_where else ''}")
 
     for problem in problems[:PROBLEMS_SHOWN]:
         print(f"view: {problem}")
@@ -897,7 +936,8 @@ def main():
     if problems:
         print(f"views: FAIL {len(problems)} problems", flush=True)
         sys.exit(1)
-    print(f"views: PASS {len(views)} views, {len(ports)} ports, tolerance {TOLERANCE:g} ps", flush=True)
+    print(f"views: PASS {len(views)} views ({len(bases)} late and early pairs), {len(ports)} ports, "
+          f"tolerance {TOLERANCE:g} ps", flush=True)
 
 
 if __name__ == "__main__":

@@ -129,3 +129,11 @@ command = "make check-views"
 says = "fab_rx_flit[0] has hold to core_clk"
 needs = ["build/sse/6_final.spef", "build/sse/6_final.odb"]
 release = true
+
+[[fault]]
+name = "built_early_view_moved"
+build = "python3 scripts/views_check.py --write-bad move 'phy_rx_ready' build/sse/views/sse_top_func_ff_early.lib build/sse/views/early_moved.tmp && mv build/sse/views/early_moved.tmp build/sse/views/sse_top_func_ff_early.lib"
+command = "make check-views"
+says = "func_ff_early: phy_rx_ready clock-to-output"
+needs = ["build/sse/6_final.spef", "build/sse/6_final.odb"]
+release = true
