@@ -146,6 +146,9 @@ check-place-bad: $(CHECK_PLACED)
 	grep -q 'check: unconstrained endpoint *phy_tx_valid' $(LOG_DIR)/4_place_check_bad.log
 	! CHECK_STAGE=$(CHECK_STAGE) CHECK_MOVE_MACRO=1 $(OPENROAD) -exit -no_init flow/check_place.tcl > $(LOG_DIR)/4_place_check_macro.log 2>&1
 	grep -q 'check: illegal macro' $(LOG_DIR)/4_place_check_macro.log
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_MACRO_OUTSIDE=1 $(OPENROAD) -exit -no_init flow/check_place.tcl > $(LOG_DIR)/4_place_check_outside.log 2>&1 && grep -q 'check: illegal macro: .* leaves the core' $(LOG_DIR)/4_place_check_outside.log
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_MACRO_TURNED=1 $(OPENROAD) -exit -no_init flow/check_place.tcl > $(LOG_DIR)/4_place_check_turned.log 2>&1 && grep -q 'check: illegal macro: .* is turned R90' $(LOG_DIR)/4_place_check_turned.log
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_MACRO_ON_ROWS=1 $(OPENROAD) -exit -no_init flow/check_place.tcl > $(LOG_DIR)/4_place_check_rows.log 2>&1 && grep -q 'check: illegal macro: .* stands on row' $(LOG_DIR)/4_place_check_rows.log
 
 # synthesis at NUM_TAGS 16, kept for its cell count only
 TAGS16_DIR := $(BUILD)/sse_tags16

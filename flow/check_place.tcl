@@ -19,15 +19,49 @@ foreach inst [$block getInsts] {
     }
 }
 
-# bad input: the first macro by name is moved onto the second
-if {[info exists ::env(CHECK_MOVE_MACRO)] && [llength $macros] > 1} {
-    set names [lsort [lmap inst $macros {$inst getName}]]
-    set moved [$block findInst [lindex $names 0]]
-    set status [$moved getPlacementStatus]
-    $moved setPlacementStatus PLACED
-    $moved setLocation {*}[[$block findInst [lindex $names 1]] getLocation]
-    $moved setPlacementStatus $status
+# bad inputs, each on the first macro by name in the database in memory
+proc move_macro {inst x y orient} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+
+set names [lsort [lmap inst $macros {$inst getName}]]
+if {[llength $names]} {
+    set first [$block findInst [lindex $names 0]]
+    lassign [$first getLocation] first_x first_y
+    set first_orient [$first getOrient]
+    set first_box [$first getBBox]
+    set core_box [$block getCoreArea]
+    set micron [$block getDbUnitsPerMicron]
+    set inward [expr {([$first_box yMin] + [$first_box yMax]) < ([$core_box yMin] + [$core_box yMax]) ? 1 : -1}]
+}
+if {[info exists ::env(CHECK_MOVE_MACRO)] && [llength $names] > 1} {
+    move_macro $first {*}[[$block findInst [lindex $names 1]] getLocation] $first_orient
     puts "check: [lindex $names 0] moved onto [lindex $names 1]"
+}
+
+# one micron past the core edge nearest to it
+if {[info exists ::env(CHECK_MACRO_OUTSIDE)] && [llength $names]} {
+    if {$inward > 0} {
+        move_macro $first $first_x [expr {[$core_box yMin] - $micron}] $first_orient
+    } else {
+        move_macro $first $first_x [expr {[$core_box yMax] - [$first_box getDY] + $micron}] $first_orient
+    }
+    puts "check: [lindex $names 0] moved one micron past the core edge"
+}
+
+if {[info exists ::env(CHECK_MACRO_TURNED)] && [llength $names]} {
+    move_macro $first $first_x $first_y R90
+    puts "check: [lindex $names 0] turned R90"
+}
+
+# rows are cut around each macro with a halo of 1.08 um, so two microns reach the rows
+if {[info exists ::env(CHECK_MACRO_ON_ROWS)] && [llength $names]} {
+    move_macro $first $first_x [expr {$first_y + $inward * 2 * $micron}] $first_orient
+    puts "check: [lindex $names 0] moved two microns towards the rows"
 }
 
 # constraints that match nothing
