@@ -65,6 +65,7 @@ check-own-bad:
 	@$(call expect_exit,latency_rtl,1,scripts/latency_check.sh --bad,Assertion failed in sse_tb.dut.u_compare)
 	@$(call expect_exit,latency_head,1,scripts/latency_check.sh --bad-head,Assertion failed in sse_tb.dut.u_rob)
 	@$(call expect_exit,latency_unreadable,2,scripts/latency_check.sh $(BAD_DIR)/unreadable.v)
+	@$(call expect_exit,reset_core_ready,1,scripts/reset_check.sh --bad,phy_rx_ready high on link edge 7 after core_rst_n fell)
 	@$(call expect_exit,vt_slvt,1,python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v)
 	@$(call expect_exit,vt_unreadable,2,python3 scripts/vt_mix.py $(BAD_DIR)/unreadable.v)
 	@$(call expect_exit,vt_unreadable_odb,2,python3 scripts/vt_mix.py $(BAD_DIR)/unreadable.odb)
