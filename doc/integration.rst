@@ -654,9 +654,9 @@ source a file and on constraints without the 5 fF load of the PHY outputs.
 Timing views
 ------------
 
-The timing of ``sse_top`` is delivered as four Liberty models, one for each sign-off mode
-and corner, and the abstract ``sse_top.lef``. ``make views`` writes them from the routed
-block and its extracted parasitics.
+The timing of ``sse_top`` is delivered as a late and an early Liberty model for each
+sign-off mode and corner, and the abstract ``sse_top.lef``. ``make views`` writes them from
+the routed block and its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -665,29 +665,69 @@ block and its extracted parasitics.
      - Library
      - Mode
      - Corner
+     - Read with
    * - ``sse_top_func_ss.lib``
      - ``sse_top_func_ss``
      - functional
      - SS
+     - ``-max``
+   * - ``sse_top_func_ss_early.lib``
+     - ``sse_top_func_ss_early``
+     - functional
+     - SS
+     - ``-min``
    * - ``sse_top_func_ff.lib``
      - ``sse_top_func_ff``
      - functional
      - FF
+     - ``-max``
+   * - ``sse_top_func_ff_early.lib``
+     - ``sse_top_func_ff_early``
+     - functional
+     - FF
+     - ``-min``
    * - ``sse_top_shift_ss.lib``
      - ``sse_top_shift_ss``
      - shift
      - SS
+     - ``-max``
+   * - ``sse_top_shift_ss_early.lib``
+     - ``sse_top_shift_ss_early``
+     - shift
+     - SS
+     - ``-min``
    * - ``sse_top_shift_ff.lib``
      - ``sse_top_shift_ff``
      - shift
      - FF
+     - ``-max``
+   * - ``sse_top_shift_ff_early.lib``
+     - ``sse_top_shift_ff_early``
+     - shift
+     - FF
+     - ``-min``
+
+The top level reads both models of its mode at each corner, the late one for the late
+side of the analysis and the early one for the early side, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max sse_top_func_ss.lib
+   read_liberty -corner ss -min sse_top_func_ss_early.lib
+   read_liberty -corner ff -max sse_top_func_ff.lib
+   read_liberty -corner ff -min sse_top_func_ff_early.lib
+
+Setup checks then take the late clock-to-output and hold checks the early one. The top
+level must propagate its clocks. The models carry the block's clock tree latency on each
+clock port, and with an ideal clock OpenSTA takes that latency back out of the
+clock-to-output, the early latency on the late side and the late one on the early side.
 
 Each model is written by ``write_timing_model`` in an OpenROAD session that reads the
 Liberty of one corner and the constraints of one mode. With both corners loaded, the fast
 model came out with the slow clock-to-output, which hides hold misses at the top level. The
 abstract is written once, by the functional SS session.
 
-The abstract and the four models are also committed under ``views/``. Each names its
+The abstract and the eight models are also committed under ``views/``. Each names its
 generator: a comment ahead of the LEF statements, and the ``comment`` attribute of each
 library. ``make update-views`` copies them from a build, and the sign-off's ``rebuilt``
 item compares the committed copies with the ones that ``make views`` rebuilds from the
@@ -729,12 +769,50 @@ edge only, which no flop uses. ``make check-views`` requires an arc on every sca
 the shift views.
 
 The model carries none of the block's port delays, external loads, derates or clock
-uncertainty, and the top level applies its own. Only the late clock-to-output is written,
-and the top level reads the same table for its early analysis. On the routed block the
-early clock-to-output is lower than the table, by up to 178.5 ps at SS and 86.9 ps at FF in
-the functional mode (on ``phy_rx_ready``) and by up to 25.8 ps and 15.8 ps in the shift
-mode (table below). A hold check at the top level must keep that margin on paths from these outputs, or
-time the block flat.
+uncertainty, and the top level applies its own.
+
+``write_timing_model`` writes the late clock-to-output only. The early model is the same
+library with every clock-to-output table moved, in the same session, so that at the
+output pin's own capacitance it gives the block's earliest arrival at the port from the
+clock's rising edge, for a rise and for a fall, with the derates set aside as the model
+sets them aside. The change of the table with the load is the late table's, because every
+path to an output ends in the same output driver. The setup and hold values, the output
+transitions and the clock tree latency are those of the late model. On the routed block of
+release 1.0 the early clock-to-output lies up to 178.5 ps (SS) and 86.9 ps (FF) below the
+late table in the functional mode, on ``phy_rx_ready``, and up to 25.8 ps and 15.8 ps in
+the shift mode (table below), and the early model carries that difference.
+
+``make top-hold-example`` shows the reading from the hand-off folder alone. A top level of
+one flop (``DFFHQNx1_ASAP7_75t_R``) clocked by ``link_clk`` captures ``phy_rx_ready`` at FF
+in the functional mode, with the clock propagated and no derate, and is timed three times:
+through the two models, through the late model alone, and flat on ``sse_top.v`` with
+``sse_top.spef``.
+
+.. list-table:: ``make top-hold-example`` on the routed block of release 1.0 (run record "Early timing models")
+   :header-rows: 1
+
+   * - Reading
+     - Earliest arrival at the flop
+     - Latest arrival
+     - Hold slack
+   * - late and early models
+     - 222.92 ps
+     - 310.59 ps
+     - 214.77 ps
+   * - late model alone
+     - 310.51 ps
+     - 310.59 ps
+     - 302.35 ps
+   * - flat netlist and parasitics
+     - 217.67 ps
+     - 304.91 ps
+     - 209.46 ps
+
+Read through both models, the hold check takes the early figure, 87.6 ps below the late
+one. Both model readings lie 5.3 to 5.7 ps above the flat reading at this load (3.16 fF),
+on the early and the late side alike. The check of the views finds no such difference at
+its index point (5.76 fF, within 1.9 ps at FF), and the cause of the difference in this
+flat reading has not been found.
 
 The views read a copy of the mode's constraints without its ``set_driving_cell`` and
 ``set_load`` commands. With the driving cells in, the model added the driving cell of the
@@ -755,9 +833,12 @@ clock latency plus the setup time) and the hold value (capture clock latency les
 delay plus the hold time) for each capture clock. Each output takes the external load that
 brings its net to the index point nearest its own capacitance plus 5 fF, so no table is
 interpolated, and its late and early clock-to-output are measured there. An arc on one side
-only is a miss, a port held by case analysis must have no arc, and a late value that is
-further from the table than the tolerance is a miss. The early clock-to-output is reported
-and not judged. The check also reads each model back into OpenSTA, requires the fast model
+only is a miss, a port held by case analysis must have no arc, and a value that is further
+from the table than the tolerance is a miss. The late model is compared with the latest
+arrival and the early model with the earliest, each at its own index point. A late model
+without its early model, and a clock-to-output of the late model without its early table,
+are misses. The early tables are judged at that one index point only; above and below it
+they follow the slope of the late table. The check also reads each model back into OpenSTA, requires the fast model
 to be faster on every output, and reads the abstract for its size, its pins on M4 to M7,
 nothing on V7, M8, V8 or M9 and an obstruction on each of M1 to M7. The measured values
 are kept under ``build/checks/views`` and reused while the block, the constraints, the
@@ -787,28 +868,33 @@ over 1 kOhm after its own extraction. On that block it moved four output buffers
 ``fab_tx_flit[253]`` fell from 2,025 to 201 ohm, ``fab_tx_flit[255]`` from 1,131 to 228,
 ``phy_tx_data[24]`` from 1,022 to 173 and ``fab_tx_flit[233]`` from 1,000 to 117.
 
-.. list-table:: ``make check-views`` in the release run of 9aafe5b
+.. list-table:: ``make check-views`` on the routed block of release 1.0 with the views of 3cff0e8 (run record "Early timing models")
    :header-rows: 1
 
    * - View
-     - Values compared
-     - Largest difference
-     - Early clock-to-output below the table
+     - Values compared in each model
+     - Largest difference, late model
+     - Largest difference, early model
+     - Early clock-to-output below the late table
    * - functional, SS
      - 3,692
      - -2.36 ps (``phy_tx_data[190]``)
+     - -2.35 ps (``phy_tx_data[190]``)
      - up to 178.5 ps
    * - functional, FF
      - 3,692
      - -1.87 ps (``phy_tx_data[190]``)
+     - -1.85 ps (``phy_tx_data[190]``)
      - up to 86.9 ps
    * - shift, SS
      - 3,724
      - -2.36 ps (``phy_tx_data[190]``)
+     - -2.35 ps (``phy_tx_data[190]``)
      - up to 25.8 ps
    * - shift, FF
      - 3,724
      - -1.87 ps (``phy_tx_data[190]``)
+     - -1.85 ps (``phy_tx_data[190]``)
      - up to 15.8 ps
 
 Estimates from the typical memory models

@@ -1,5 +1,18 @@
+Releases
+========
+
+Release 1.0.1, in preparation
+-----------------------------
+
+The next release changes no RTL and no layout. It adds an early timing model beside each
+late one (``views/sse_top_MODE_CORNER_early.lib``, read with ``read_liberty -min``), so the
+known limit of release 1.0 on the early clock-to-output no longer applies to it, and
+``make check-views`` judges the early clock-to-output of every output within 3 ps (run
+record "Early timing models"). The hand-off folder then holds 18 files. Its release run has
+not been made, and release 1.0 below stands as the signed-off release.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``sse_top`` is commit 9aafe5b, with the RTL frozen at 00aad90. The run
 record "Release run" (``runs/13_release_run.rst``) signs it off:
@@ -8,7 +21,7 @@ an empty ``build/``, then ``signoff run signoff/sse.toml --release`` on that bui
 figure below comes from that run unless its row names another.
 
 Sign-off
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -43,7 +56,7 @@ and each turned a passing item into a failing one:
      - ``make check-views``, ``fab_rx_flit[0] has hold to core_clk``
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clone of the release commit, with the tools of the README:
 
@@ -64,7 +77,7 @@ also committed under ``views/``; the sign-off's ``rebuilt`` item compares them w
 rebuilt ones, and ``make update-views`` replaces them after a change of the layout.
 
 Hand-off contents
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +127,7 @@ The integration notes give each view's use, corners and conditions, the placemen
 order, power, the clocks at the ports, resets, test pins and chains.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +250,7 @@ Figures
      - make handoff
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The three SRAM macros have a typical timing view only, read at every corner with a 10%
   derate. Slack on paths into and out of the macros, the macro clock arrivals, the macro
@@ -268,3 +281,4 @@ Known limits
 - Not seen failing on a bad input: the ECO stage's end gate as a whole (its port wire part
   reported the four long wires on the parasitics before the repair), the placement check's
   macro cases other than an overlap, and the bench's check of the core reset assertion.
+  After the release the last two were seen failing (run record "Early timing models").

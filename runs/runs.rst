@@ -166,3 +166,12 @@ Runs
      - 0
      - 0 (258 rules)
      - 9,786
+   * - :doc:`14_early_views`
+     - bd353f2, views of 3cff0e8 (RTL 00aad90)
+     - routed block of release 1.0 built again to views, byte for byte the committed views; early models written and checked (``make check-views`` PASS, 8 views); no sign-off
+     - +9.8 ps (flow)
+     - 0
+     - +5.2 ps (flow)
+     - 0
+     - 0 router markers
+     - not measured

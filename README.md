@@ -23,6 +23,26 @@ pass and ended with status 0; `signoff run signoff/sse.toml --release` on that b
 gave `SIGNOFF PASS sse: 31 passed; not applicable: frozen, antenna, levels` (runs/13_release_run.rst). `signoff/pending` holds no row. The
 sign-off command reads one list of open items only, so `tb/pending` is not kept.
 
+## Since release 1.0
+
+These changes have landed on main and belong to the next release, 1.0.1, which is not yet
+declared: its release run (`make signoff` from a fresh clone of the release commit, then
+`signoff run signoff/sse.toml --release`) has not been made. They change no RTL and no
+layout. The routed block of release 1.0 was built again from bd353f2 and its abstract and
+late models came out byte for byte those committed (runs/14_early_views.rst).
+
+- Early timing models: `views/sse_top_MODE_CORNER_early.lib` beside each late model, read
+  with `read_liberty -min` (integration notes, "Timing views"). `make check-views` judges
+  the early clock-to-output of every output against the routed block's earliest arrival:
+  PASS, 8 views, largest difference -2.35 ps (SS) and -1.85 ps (FF) in the early models
+  (commit 3cff0e8, run 14). `make top-hold-example` shows a top-level hold check through the
+  models taking the early figure (222.92 ps against 310.51 ps late at FF on `phy_rx_ready`).
+- Bad inputs: the early check (table moved, table removed, model missing), the placement
+  check's macro cases (outside the core, turned R90, on the rows) and the bench's core reset
+  check (`scripts/reset_check.sh --bad`) are each seen failing.
+- Open for 1.0.1: the release run; its manifest must name a clean commit, so the run is made
+  without `--record` against the committed `runs/signoff.csv`.
+
 ## Release 1.0
 
 - Release commit: 9aafe5b (RTL 00aad90). Its record is runs/13_release_run.rst and its
@@ -67,7 +87,7 @@ sign-off command reads one list of open items only, so `tb/pending` is not kept.
   and then `signoff run signoff/sse.toml --release`. The stages repeat exactly at these
   thread counts: this run's routed and ECO databases were equal byte for byte to those of
   the closing run and of the trial of the ECO stage.
-- Views: `build/sse/views/` (abstract `sse_top.lef` and the four Liberty models), the
+- Views: `build/sse/views/` (abstract `sse_top.lef` and the four Liberty models of 1.0), the
   whole hand-off with its manifest in `build/handoff/`, and committed copies of the
   abstract and the models in `views/`, each naming `flow/views.tcl` as its generator
   (`make update-views` copies them from a build).
@@ -166,17 +186,18 @@ it repairs the routed block to 2 ps of setup and 5 ps of hold, moves the driver 
 output whose port wire has more than 1 kOhm to its pin, routes the change incrementally and
 fails on any router marker, violation or long port wire left; the final views read its
 database. In the release run it added 12 cells, moved 4 output buffers and routed to 0
-markers (runs/13_release_run.rst). `make update-views` copies the abstract and the four
-timing models from a build to `views/`, where they are committed for the sign-off's
+markers (runs/13_release_run.rst). `make update-views` copies the abstract and the eight
+timing models (a late and an early one for each mode and corner) from a build to `views/`, where they are committed for the sign-off's
 `rebuilt` comparison. `make handoff` writes `build/handoff/`: the routed GDS and DEF, the abstract
-and the four timing models, the netlist, one SPEF that serves SS, TT and FF, the
+and the eight timing models, the netlist, one SPEF that serves SS, TT and FF, the
 self-contained constraints of each mode (read back in plain OpenSTA inside that folder,
 where they must give the same slack), the pin table, the scan chain order, the platform
 script and a manifest with the SHA-256 of every file and the commit. `make
 check-abstract` compares the abstract with the routed DEF, and `make clock-ports` writes
 each clock's insertion delay and skew at the port registers and macros to
 `build/sse/reports/clock_ports.txt`; `make signoff` runs the three after the own checks.
-`make picture-floorplan` draws `runs/floorplan.png` from the final database.
+`make top-hold-example` times one block output into a top-level flop from the hand-off
+folder, through the models and flat. `make picture-floorplan` draws `runs/floorplan.png` from the final database.
 Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys 0.69 with
