@@ -264,7 +264,7 @@ $(OUT_DIR)/6_eco_start.spef: $(STAMP_DIR)/eco_extract.sha
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_eco_extract.log
 
-ECO_INPUTS := flow/eco.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(OUT_DIR)/6_eco_start.spef $(LIBS_SS) $(LIBS_FF)
+ECO_INPUTS := flow/eco.tcl flow/eco_gate.tcl constraints/func.sdc $(OUT_DIR)/6_route.odb $(OUT_DIR)/6_eco_start.spef $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
