@@ -14,8 +14,11 @@ HANDOFF_WORK ?= $(OUT_DIR)/handoff
 CHECK_DEF ?= $(OUT_DIR)/6_final.def
 CHECK_SPEF ?= $(OUT_DIR)/6_final.spef
 VIEWS_ARGUMENTS = --threads 3 $(CHECK_ODB) $(CHECK_SPEF) $(VIEWS_DIR)/sse_top.lef
+ECO_GATE_DIR := build/checks/eco_gate
+ECO_BAD_DIR := build/checks/eco_bad
+ECO_BAD_PORT ?= phy_tx_valid
 
-.PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-own-bad
+.PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-eco-gate check-eco-bad check-own-bad
 
 check-xprop:
 	status=0; \
@@ -46,6 +49,32 @@ check-pins:
 
 check-util:
 	python3 scripts/utilization.py $(FLOORPLAN_ODB) $(CHECK_ODB)
+
+# The end gate of the ECO stage, run alone on a copy of the stage's database, must pass and
+# print the same figures as the stage did.
+check-eco-gate:
+	rm -rf $(ECO_GATE_DIR)
+	mkdir -p $(ECO_GATE_DIR)/reports
+	cp $(OUT_DIR)/6_eco.odb $(OUT_DIR)/6_eco_start.spef $(ECO_GATE_DIR)/
+	if [ -e $(OUT_DIR)/reports/6_eco_drc.rpt ]; then cp $(OUT_DIR)/reports/6_eco_drc.rpt $(ECO_GATE_DIR)/reports/; fi
+	ECO_GATE_DIR=$(ECO_GATE_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/eco_gate.tcl 2>&1 | tee $(ECO_GATE_DIR)/eco_gate.log
+	grep '^eco: PASS' $(ECO_GATE_DIR)/eco_gate.log
+	grep '^eco: end setup' $(OUT_DIR)/logs/6_eco.log > $(ECO_GATE_DIR)/stage_figures.txt
+	grep '^eco: end setup' $(ECO_GATE_DIR)/eco_gate.log | diff $(ECO_GATE_DIR)/stage_figures.txt -
+
+# The same gate must fail on a copy whose output wire is redrawn as a long detour over other
+# nets, and name the markers, the timing or slew and the port wire.
+check-eco-bad:
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)/reports
+	cp $(OUT_DIR)/6_eco.odb $(OUT_DIR)/6_eco_start.spef $(ECO_BAD_DIR)/
+	ECO_GATE_DIR=$(ECO_BAD_DIR) ECO_GATE_DAMAGE=$(ECO_BAD_PORT) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/eco_gate.tcl \
+	    > $(ECO_BAD_DIR)/eco_gate.log 2>&1; test $$? -eq 1
+	grep '^eco: fails on [0-9]* router markers in 6_eco_drc.rpt' $(ECO_BAD_DIR)/eco_gate.log
+	grep '^eco: fails on \(setup -\|[0-9]* slew violations\|[0-9]* capacitance violations\)' $(ECO_BAD_DIR)/eco_gate.log
+	grep '^eco: fails on output port wire $(ECO_BAD_PORT) ' $(ECO_BAD_DIR)/eco_gate.log
+	grep '^eco: FAIL, database kept as 6_eco_failed.odb' $(ECO_BAD_DIR)/eco_gate.log
+	test -e $(ECO_BAD_DIR)/6_eco_failed.odb
 
 # A check must end with exit 1, a measured fail, on its bad input and with exit 2 on an input
 # that it cannot read. Any other ending, a pass above all, is listed as a miss.
@@ -97,5 +126,7 @@ check-own-bad:
 	@$(call expect_exit,handoff_sdc_outside,1,python3 scripts/sdc_readback.py func --handoff $(HANDOFF_DIR) --reference $(HANDOFF_WORK)/func_reference.txt --result $(BAD_DIR)/handoff_outside.txt --sdc $(BAD_DIR)/handoff_outside.sdc,line 1 sources a file)
 	@$(call expect_exit,handoff_sdc_no_load,1,python3 scripts/sdc_readback.py func --handoff $(HANDOFF_DIR) --reference $(HANDOFF_WORK)/func_reference.txt --result $(BAD_DIR)/handoff_no_phy_load.txt --sdc $(BAD_DIR)/handoff_no_phy_load.sdc,port phy_rx_ready slack_max)
 	@$(call expect_exit,handoff_reference_unreadable,2,python3 scripts/sdc_readback.py func --handoff $(HANDOFF_DIR) --reference $(BAD_DIR)/unreadable.v --result $(BAD_DIR)/handoff_unreadable.txt)
+	@$(MAKE) --no-print-directory check-eco-bad > $(BAD_DIR)/eco_gate.log 2>&1 || echo "eco_gate: check-eco-bad failed" >> $(BAD_DIR)/missed; \
+	    tail -n 1 $(BAD_DIR)/eco_gate.log
 	@if [ -s $(BAD_DIR)/missed ]; then cat $(BAD_DIR)/missed; echo "check-own-bad FAIL"; exit 1; fi
 	@echo "check-own-bad PASS"
