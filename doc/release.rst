@@ -281,4 +281,5 @@ Known limits
 - Not seen failing on a bad input: the ECO stage's end gate as a whole (its port wire part
   reported the four long wires on the parasitics before the repair), the placement check's
   macro cases other than an overlap, and the bench's check of the core reset assertion.
-  After the release the last two were seen failing (run record "Early timing models").
+  After the release all three were seen failing (run record "Early timing models"); the
+  placement check still cannot see a macro off the grid, inside its halo or mirrored.

@@ -82,6 +82,57 @@ removed, and the FF late model given without its early model. The release fault
 ``built_early_view_moved`` plants the first of these in the build; it runs only with
 ``--release`` and was not run.
 
+Own checks seen failing
+-----------------------
+
+Three checks that the release notes of 1.0 listed as never seen failing were given bad
+inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure seen
+   * - placement check (``make check-place-bad``)
+     - a macro moved 1 um past the core edge, turned R90, moved 2 um onto the rows
+     - ``leaves the core``, ``is turned R90``, ``stands on row ROW_157_5``
+   * - bench, core reset (``scripts/reset_check.sh --bad``)
+     - copy of ``sse_fifo_2clk`` whose write side ignores the read side's flush
+     - ``phy_rx_ready high on link edge 7 after core_rst_n fell``; the unpatched bench passes
+   * - ECO end gate (``make check-eco-bad``)
+     - copy of ``6_eco.odb`` with ``phy_tx_valid`` redrawn as a 1,013 um detour over other
+       nets, marked by the router's own rule check
+     - ``fails on 21 router markers``, ``setup -834.3 ps``, ``1 capacitance violations``,
+       ``output port wire phy_tx_valid 30172 ohm``
+
+The end gate moved into ``flow/eco_gate.tcl``, which the stage sources. The stage run again
+with it on copies of this build's ``6_route.odb`` and start parasitics wrote a ``6_eco.odb``
+byte for byte equal to this build's, and ``make check-eco-gate`` runs the gate alone on the
+good database and must print the stage's end figures and PASS. The gate reads the
+constraints with the start parasitics loaded, as the stage does: the constraints measure
+the clock arrival at the registers when they are read, and read with no parasitics the same
+block gave -10.1 ps of hold at FF instead of +5.2 ps.
+
+``make check-own-bad`` on this build with the scripts of b0813b4 (before the ECO line was
+added) ended ``check-own-bad PASS`` in 18 min 16 s. ``make check-eco-gate`` and ``make
+check-eco-bad`` ran on it with the scripts of b289aec, both ending with status 0:
+
+.. code-block:: text
+
+   check-eco-gate: eco: end setup 9.8 ps at SS, hold 5.2 ps at FF and 9.7 ps at SS, 0 slew and 0 capacitance violations, 0 router markers
+   check-eco-gate: eco: PASS
+   check-eco-bad:  eco: fails on 21 router markers in 6_eco_drc.rpt
+   check-eco-bad:  eco: fails on setup -834.3 ps at SS
+   check-eco-bad:  eco: fails on 1 capacitance violations
+   check-eco-bad:  eco: fails on output port wire phy_tx_valid 30172 ohm, over 1000 ohm
+   check-eco-bad:  eco: FAIL, database kept as 6_eco_failed.odb
+
+Weaknesses found: the placement check cannot see a macro off the grid, because the kit's
+manufacturing grid is one database unit; it checks no halo (a macro moved 1 um into its
+halo passed) and accepts every orientation other than a turn, so a mirror that turns the
+pins away from their channel passes. The ECO gate's hold reason was not exercised on its own.
+
 Not run
 -------
 

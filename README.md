@@ -38,8 +38,12 @@ late models came out byte for byte those committed (runs/14_early_views.rst).
   (commit 3cff0e8, run 14). `make top-hold-example` shows a top-level hold check through the
   models taking the early figure (222.92 ps against 310.51 ps late at FF on `phy_rx_ready`).
 - Bad inputs: the early check (table moved, table removed, model missing), the placement
-  check's macro cases (outside the core, turned R90, on the rows) and the bench's core reset
-  check (`scripts/reset_check.sh --bad`) are each seen failing.
+  check's macro cases (outside the core, turned R90, on the rows), the bench's core reset
+  check (`scripts/reset_check.sh --bad`) and the ECO stage's end gate as a whole (`make
+  check-eco-bad`: router markers, setup, capacitance and a long port wire on a damaged copy
+  of `6_eco.odb`) are each seen failing; `make check-own-bad` passed on the rebuilt block
+  of release 1.0 (run 14). The placement check cannot see a macro off the grid or inside its
+  halo, or a mirrored macro; these stay listed in run 14.
 - Open for 1.0.1: the release run; its manifest must name a clean commit, so the run is made
   without `--record` against the committed `runs/signoff.csv`.
 
