@@ -214,6 +214,7 @@ ci:
 	bash scripts/ci.sh
 
 include scripts/checks.mk
+include eco/eco1.mk
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(OUT_DIR)
