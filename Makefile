@@ -50,6 +50,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The detailed router runs at its own pinned thread count.
+ROUTE_THREADS := 8
+
 .DEFAULT_GOAL := pdn
 .PHONY: platform synth floorplan pdn gpl place clean model ci FORCE
 
@@ -70,6 +73,10 @@ $(PLATFORM_DIR)/platform.sha: $(STAMP_DIR)/platform.sha
 	@mkdir -p $(LOG_DIR)
 	tclsh flow/platform.tcl $(PLATFORM_DIR) 2>&1 | tee $(LOG_DIR)/0_platform.log
 	find $(PLATFORM_DIR) -type f ! -name platform.sha | sort | xargs sha256sum > $@
+
+# The stages of the release block are left out when the ECO block is built in its place
+# (eco/eco1.mk), whose steps start from the routed database of this one.
+ifndef ECO1_BLOCK
 
 # synthesis
 $(STAMP_DIR)/synth.sha: flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) FORCE
@@ -130,6 +137,8 @@ $(OUT_DIR)/4_gpl.check: $(OUT_DIR)/4_gpl.odb flow/check_place.tcl constraints/fu
 	CHECK_STAGE=global $(OPENROAD) -exit -no_init flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/4_gpl_check.log
 	grep -q '^check: 0 misses' $(LOG_DIR)/4_gpl_check.log
 	cp $(LOG_DIR)/4_gpl_check.log $@
+
+endif
 
 # CHECK_STAGE=global points check-place-bad and check-targets at the global placement
 CHECK_STAGE ?= place
@@ -229,6 +238,7 @@ eco: $(OUT_DIR)/6_eco.odb
 final: $(OUT_DIR)/6_final.odb
 gds: $(OUT_DIR)/6_final.gds
 
+ifndef ECO1_BLOCK
 CTS_INPUTS := flow/cts.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/4_place.odb $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/cts.sha: $(CTS_INPUTS) FORCE
@@ -248,8 +258,6 @@ $(OUT_DIR)/5_grt.odb: $(STAMP_DIR)/grt.sha
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/grt.tcl 2>&1 | tee $(LOG_DIR)/5_grt.log
 
-# The detailed router runs at its own pinned thread count.
-ROUTE_THREADS := 8
 ROUTE_INPUTS := flow/route.tcl $(OUT_DIR)/5_grt.odb
 
 $(STAMP_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
@@ -278,6 +286,8 @@ $(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 $(OUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	@mkdir -p $(LOG_DIR)
 	ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log
+
+endif
 
 # final views and timing
 FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(PLATFORM_DIR)/platform.sha $(OUT_DIR)/6_eco.odb $(LIBS_SS) $(LIBS_FF)
@@ -354,11 +364,20 @@ OWN_CHECKS := check-xprop check-scan check-latency check-vt check-grid check-gds
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: gds views
+SIGNOFF_CONFIG ?= signoff/sse.toml
+.PHONY: signoff-block
+signoff-block: gds views
 	@mkdir -p $(LOG_DIR)
 	status=0; \
-	signoff run signoff/sse.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee $(LOG_DIR)/own_checks.log || status=1; \
+	exit $$status
+
+# the release block, then the ECO block from its routed database
+signoff:
+	status=0; \
+	$(MAKE) signoff-block || status=1; \
+	$(MAKE) $(ECO1_MAKE) signoff-block || status=1; \
 	exit $$status
 
 # hand-off to chip integration

@@ -8,9 +8,16 @@ expected data under the care mask, logs the failures and returns the responses o
 selected tile to the tester. Control and status registers are reached over the register
 ring. This document gives everything that is seen at the ports and registers.
 
-The RTL is frozen at commit 00aad90, and this specification describes that RTL. After the
-freeze an RTL change needs a reason from a report, a review finding or a failing test, and
-the change and its reason are entered in the run records.
+This specification describes release 1.1. Its RTL is the RTL frozen at commit 00aad90
+with one change, which adds the ``LOG_CONTROL`` register and makes a ring reset abandon a
+waiting log read. The frozen RTL is not edited. The change is kept as a patch that is
+applied to a copy of it, and it is made on the routed block of release 1.0.1 as a
+functional ECO. Release 1.0.1 is the frozen RTL alone and differs in two points. It has
+no ``LOG_CONTROL`` (`Registers`_), so only a core reset empties the fail log, and after a
+ring reset it can answer the first core request with the data of an old log read instead
+of carrying the request out (`Reset of one domain`_). After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and the change and its
+reason are entered in the run records.
 
 Clocks and resets
 -----------------
@@ -386,6 +393,30 @@ Fail records and head timeout records are written in the order of the takes. Rec
 of the credit timeouts are written in the first cycle in which neither is written. A read
 of a record at or above the number written returns zero.
 
+A core reset empties the log, and so does a clear. A write to ``LOG_CONTROL`` with
+``LOG_CLEAR`` set is a clear if the engine is idle (``STATUS`` bit 4) and is ignored
+otherwise. The clear is taken in the core cycle in which the register access is carried
+out. It sets the number of records written to zero and clears ``LOG_OVERFLOW``, and the
+next record is written at index 0. The log memory is not erased, and a read of a record
+at or above the number written still returns zero. Counters, sticky fail bits, fences,
+``LOG_INDEX`` and the session are kept. An ignored clear leaves the count and
+``LOG_OVERFLOW`` as they were.
+
+A long session can fill the log, and every later failure is then lost behind
+``LOG_OVERFLOW``. To drain the log without ending the session, the tester:
+
+#. stops sending packets,
+#. waits until ``STATUS`` reads idle,
+#. reads ``LOG_STATUS`` and the records below its count,
+#. writes ``LOG_CONTROL`` with ``LOG_CLEAR`` set,
+#. reads ``LOG_STATUS`` again and checks that the count is zero.
+
+No record is produced while the engine is idle, so none can be lost between the last read
+and the clear. The last records of the compare pipeline are still written after idle
+rises, but before any later register access can reach the core domain, because the answer
+to the ``STATUS`` read must first cross to the ring domain and the next request back. A
+clear that meets a record in its own cycle keeps it (`Requests that meet`_).
+
 Timeouts and fences
 -------------------
 
@@ -627,6 +658,13 @@ the log again. A write to ``CREDIT_INIT`` whose bits 1:0 are zero is ignored.
      - RO
      -
      - bits 32k+31:32k of record ``LOG_INDEX``
+   * - ``0x026``
+     - ``LOG_CONTROL``
+     - core
+     - WO
+     -
+     - bit 0 ``LOG_CLEAR``, which clears the fail log when written as 1. The register
+       reads zero.
    * - ``0x030`` to ``0x034``
      - ``STICKY_FAIL0`` to ``STICKY_FAIL4``
      - core
@@ -658,6 +696,9 @@ the log again. A write to ``CREDIT_INIT`` whose bits 1:0 are zero is ignored.
      - 0
      - free for the tester
 
+Release 1.0.1 has no ``LOG_CONTROL``. Its address is unmapped there, so a read returns
+zero and a write is answered and ignored, whatever its bit 0.
+
 Requests that meet
 ------------------
 
@@ -688,6 +729,19 @@ Requests that meet
      - the new value applies from the next cycle
    * - a ring write of ``RETURN_TILE`` while the selected tile has tags outstanding
      - those tags still return, later UNLOADs follow the new value
+   * - a write of ``LOG_CLEAR`` while the engine is not idle
+     - ignored, and answered as any write
+   * - a clear and a record write in one cycle (the last records of the compare pipeline
+       are written a few cycles after idle rises)
+     - the record is written at index 0 and the number written becomes 1, so the clear
+       loses no record
+   * - a clear while the log is full and ``LOG_OVERFLOW`` is set
+     - the next record is written at index 0
+   * - a clear and a ring read of ``LOG_DATA``
+     - cannot meet, because the ring node holds one request at a time and a read is
+       answered before the next request is taken
+
+The four cases of ``LOG_CLEAR`` are of release 1.1 only.
 
 Reset of one domain
 -------------------
@@ -712,11 +766,17 @@ Reset of one domain
    * - ring alone
      - ``ring_in_ready`` and ``ring_out_valid`` are low and the word held in the node is
        lost, so at most one request goes unanswered. No register outside the ring domain
-       changes.
+       changes. A ``LOG_DATA`` read that waits for a cycle without a record write is
+       abandoned and sends no acknowledge, and the first request after the reset is
+       carried out and answered normally. Releases 1.0 and 1.0.1 answer that request
+       with the old read's data and do not carry it out.
 
 In every case the port behind the reset accepts nothing until the reset ends, and the
-first access after the reset ends is served normally. A two-clock FIFO stays in its
-flush for about 20 cycles of each clock after either of its resets ends, and
+first access after the reset ends is served normally. A clear that comes during a core
+reset waits until the reset ends, as every core register access does. A clear in the
+first core cycle after a core reset is served and has no visible effect, because the log
+is already empty. A two-clock FIFO stays in its flush for about 20 cycles of each clock
+after either of its resets ends, and
 ``phy_rx_ready`` is low and the return stream lost until the flush is over. While ``SESSION_ENABLE`` is clear
 the egress sends nothing, and response beats and credit returns are dropped and counted.
 

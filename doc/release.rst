@@ -1,6 +1,22 @@
 Releases
 ========
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 of ``sse_top`` adds the ``LOG_CONTROL`` register, through which the tester
+empties the fail log within a session while the engine is idle. It also fixes the fault of
+releases 1.0 and 1.0.1 in which a ring reset during a stalled ``LOG_DATA`` read makes the
+block answer the next core request with the old read (known limits of release 1.0.1
+below). The RTL frozen at 00aad90 is not edited. Both changes are one patch applied to a
+copy of it, and they are made as one functional ECO, in which a script edits the routed
+database of release 1.0.1. The result is signed off as its own configuration,
+``sse_eco1``. The interface specification describes release 1.1 and names where release
+1.0.1 differs.
+
+Release 1.1 is not yet declared. It has no release commit and no release run, so this
+section gives no figures.
+
 Release 1.0.1
 -------------
 
@@ -205,6 +221,12 @@ Known limits
 - The placement check of the release commit judges a macro's orientation only against a
   turn, and neither its tracks nor its keep-out; main after the release judges all three
   (README, "Since release 1.0.1").
+- A ring reset while a ``LOG_DATA`` read waits for a cycle without a record write leaves
+  the read pending in the core domain. The first core request after the reset is answered
+  by that old read and is not carried out. The fault shows when a ``LOG_DATA`` read is
+  stalled by a record written in every cycle, ``ring_rst_n`` is asserted and released, and
+  a core register is then written and read back. The write is lost and the read-back
+  returns the old value. Release 1.0 has the same fault, and release 1.1 fixes it.
 
 Release 1.0
 -----------
@@ -478,3 +500,5 @@ Known limits
   macro cases other than an overlap, and the bench's check of the core reset assertion.
   After the release all three were seen failing (run record "Early timing models"); the
   placement check still cannot see a macro off the grid, inside its halo or mirrored.
+- A ring reset during a stalled ``LOG_DATA`` read makes the block answer the next core
+  request with the old read and not carry it out (known limits of release 1.0.1).

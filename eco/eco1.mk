@@ -6,11 +6,23 @@ ECO1_LOGS := $(ECO1_DIR)/logs
 ECO1_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
 ECO1_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_START := $(BUILD)/sse/6_final
 
-.PHONY: eco1-src eco1-synth
+# the make variables that put the ECO block in the place of the release block
+ECO1_MAKE := ECO1_BLOCK=1 OUT_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/handoff_eco1 SIGNOFF_CONFIG=signoff/sse_eco1.toml \
+    FLOORPLAN_ODB=$(BUILD)/sse/2_floorplan.odb DESIGN_JSON=design_eco1.json COMMITTED_VIEWS_DIR=views_eco1
+
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-update-views
 
 eco1-src: $(ECO1_SRC)/patched.sha
 eco1-synth: $(ECO1_DIR)/1_synth.v
+
+# the routed ECO block with its stream and views
+eco1:
+	$(MAKE) $(ECO1_MAKE) gds views
+
+eco1-update-views:
+	$(MAKE) $(ECO1_MAKE) update-views
 
 # patched copy of the frozen RTL, reference model and testbench; a patch that does not apply exactly stops here
 $(ECO1_STAMPS)/src.sha: $(ECO1_PATCHES) $(ECO1_BASE) FORCE
@@ -35,3 +47,48 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_STAMPS)/synth.sha
 	@mkdir -p $(ECO1_LOGS)
 	OUT_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(ECO1_LOGS)/1_synth.log > /dev/null
 	@grep '^synth:' $(ECO1_LOGS)/1_synth.log
+
+# the change on the routed block of release 1.0.1: new cells and their placement, then the global
+# route of the changed nets
+ECO1_INPUTS := flow/eco1.tcl $(ECO1_START).odb
+
+$(ECO1_STAMPS)/eco1.sha: $(ECO1_INPUTS) FORCE
+	$(call stamp,$(ECO1_INPUTS))
+
+$(ECO1_DIR)/6_eco1_place.odb $(ECO1_DIR)/6_eco1_rewired.txt &: $(ECO1_STAMPS)/eco1.sha
+	@mkdir -p $(ECO1_LOGS)
+	OUT_DIR=$(ECO1_DIR) ECO1_START=$(ECO1_START) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/6_eco1.log
+
+ECO1_GRT_INPUTS := flow/eco1_grt.tcl flow/eco_gate.tcl constraints/func.sdc $(ECO1_DIR)/6_eco1_place.odb $(ECO1_DIR)/6_eco1_rewired.txt \
+    $(ECO1_START).spef $(LIBS_SS) $(LIBS_FF)
+
+$(ECO1_STAMPS)/eco1_grt.sha: $(ECO1_GRT_INPUTS) FORCE
+	$(call stamp,$(ECO1_GRT_INPUTS))
+
+$(ECO1_DIR)/6_eco1_grt.odb: $(ECO1_STAMPS)/eco1_grt.sha
+	@mkdir -p $(ECO1_LOGS)
+	OUT_DIR=$(ECO1_DIR) ECO1_START=$(ECO1_START) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco1_grt.tcl 2>&1 | tee $(ECO1_LOGS)/6_eco1_grt.log
+
+# fill, detailed route of the changed nets and the end gate of the release's repair stage
+ECO1_ROUTE_INPUTS := flow/eco1_route.tcl flow/eco_gate.tcl constraints/func.sdc $(ECO1_DIR)/6_eco1_grt.odb $(ECO1_START).spef $(LIBS_SS) $(LIBS_FF)
+
+$(ECO1_STAMPS)/eco1_route.sha: $(ECO1_ROUTE_INPUTS) FORCE
+	$(call stamp,$(ECO1_ROUTE_INPUTS))
+
+$(ECO1_DIR)/6_eco1_route.done: $(ECO1_STAMPS)/eco1_route.sha
+	@mkdir -p $(ECO1_LOGS)
+	OUT_DIR=$(ECO1_DIR) ECO1_START=$(ECO1_START) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/eco1_route.tcl 2>&1 | tee $(ECO1_LOGS)/6_eco1_route.log
+	grep '^eco: PASS' $(ECO1_LOGS)/6_eco1_route.log > $@
+
+# In the place of the release block, the ECO block takes its database from the steps above,
+# its netlist from the patched synthesis and its scan chains, which the change leaves as
+# they were, from the start.
+ifdef ECO1_BLOCK
+export DESIGN_JSON
+
+$(OUT_DIR)/6_eco.odb: $(ECO1_DIR)/6_eco1_route.done ;
+
+$(OUT_DIR)/scan_chains.txt: $(BUILD)/sse/scan_chains.txt
+	cp $< $@
+endif

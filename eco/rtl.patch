@@ -80,52 +80,27 @@
  );
  
    localparam logic [7:0] ADDRESS_ID          = 8'h00;
-@@ -54,6 +56,7 @@
-   localparam logic [7:0] ADDRESS_STATUS      = 8'h05;
-   localparam logic [7:0] ADDRESS_LOG_STATUS  = 8'h20;
-   localparam logic [7:0] ADDRESS_LOG_INDEX   = 8'h21;
-+  localparam logic [7:0] ADDRESS_LOG_CONTROL = 8'h26;
- 
-   localparam int COUNTERS = 13;
- 
-@@ -67,6 +70,7 @@
-   logic [3:0]  counter_index;
-   logic [31:0] counter_value;
-   logic [1:0]  word_select;
-+  logic        engine_idle;
- 
-   logic [1:0]  event_step [COUNTERS];
-   logic [1:0]  event_step_next [COUNTERS];
-@@ -91,6 +95,9 @@
+@@ -91,6 +93,10 @@
        log_rd_req <= 1'b0;
      end else if (log_access) begin
        log_rd_req <= 1'b1;
 +    end else if (log_rd_req && !request_seen) begin
-+      // the ring node was reset while the read waited: abandon it, with no acknowledge
++      // the ring node was reset while the read waited, so the read is dropped unanswered
 +      log_rd_req <= 1'b0;
++      ring_ack <= 1'b0;
      end else if (log_rd_req && log_rd_ack) begin
        log_rd_req <= 1'b0;
        ring_ack <= 1'b1;
-@@ -149,6 +156,10 @@
-     end
-   end
+@@ -192,6 +198,9 @@
+   assign status_word[21:16] = slots_used;
+   assign status_word[31:22] = '0;
  
 +  // LOG_CONTROL: a write with bit 0 set empties the log while the engine is idle
-+  assign engine_idle = egress_idle && (tags_outstanding == 6'd0);
-+  assign log_clear = write_access && ring_address == ADDRESS_LOG_CONTROL && ring_write_data[0] && engine_idle;
++  assign log_clear = write_access && ring_address == 8'h26 && ring_write_data[0] && status_word[4];
 +
-   // counters
-   // event pulses are registered first, because they come from every corner of the block
-   assign event_step_next[0] = {1'b0, ev_committed};
-@@ -185,7 +196,7 @@
-   assign status_word[1] = ingress_flushing;
-   assign status_word[2] = return_flushing;
-   assign status_word[3] = log_overflow;
--  assign status_word[4] = egress_idle && (tags_outstanding == 6'd0);
-+  assign status_word[4] = engine_idle;
-   assign status_word[7:5] = '0;
-   assign status_word[13:8] = tags_outstanding;
-   assign status_word[15:14] = '0;
+   always_comb begin
+     case (ring_address)
+       ADDRESS_ID: read_value = 32'h5353_4531;
 --- a/rtl/sse_top.sv
 +++ b/rtl/sse_top.sv
 @@ -174,6 +174,7 @@

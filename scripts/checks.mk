@@ -17,8 +17,13 @@ VIEWS_ARGUMENTS = --threads 3 $(CHECK_ODB) $(CHECK_SPEF) $(VIEWS_DIR)/sse_top.le
 ECO_GATE_DIR := build/checks/eco_gate
 ECO_BAD_DIR := build/checks/eco_bad
 ECO_BAD_PORT ?= phy_tx_valid
+ECO_HOLD_DIR := build/checks/eco_hold
+ECO_HOLD_PS ?= 30
+ECO_GATE_START_SPEF ?= $(OUT_DIR)/6_eco_start.spef
+ECO_GATE_LOG ?= $(OUT_DIR)/logs/6_eco.log
 
-.PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-eco-gate check-eco-bad check-own-bad
+.PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-eco-gate check-eco-bad \
+    check-eco-hold-bad check-own-bad
 
 check-xprop:
 	status=0; \
@@ -55,11 +60,12 @@ check-util:
 check-eco-gate:
 	rm -rf $(ECO_GATE_DIR)
 	mkdir -p $(ECO_GATE_DIR)/reports
-	cp $(OUT_DIR)/6_eco.odb $(OUT_DIR)/6_eco_start.spef $(ECO_GATE_DIR)/
+	cp $(OUT_DIR)/6_eco.odb $(ECO_GATE_DIR)/
+	cp $(ECO_GATE_START_SPEF) $(ECO_GATE_DIR)/6_eco_start.spef
 	if [ -e $(OUT_DIR)/reports/6_eco_drc.rpt ]; then cp $(OUT_DIR)/reports/6_eco_drc.rpt $(ECO_GATE_DIR)/reports/; fi
 	ECO_GATE_DIR=$(ECO_GATE_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/eco_gate.tcl 2>&1 | tee $(ECO_GATE_DIR)/eco_gate.log
 	grep '^eco: PASS' $(ECO_GATE_DIR)/eco_gate.log
-	grep '^eco: end setup' $(OUT_DIR)/logs/6_eco.log > $(ECO_GATE_DIR)/stage_figures.txt
+	grep '^eco: end setup' $(ECO_GATE_LOG) > $(ECO_GATE_DIR)/stage_figures.txt
 	grep '^eco: end setup' $(ECO_GATE_DIR)/eco_gate.log | diff $(ECO_GATE_DIR)/stage_figures.txt -
 
 # The same gate must fail on a copy whose output wire is redrawn as a long detour over other
@@ -67,7 +73,8 @@ check-eco-gate:
 check-eco-bad:
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)/reports
-	cp $(OUT_DIR)/6_eco.odb $(OUT_DIR)/6_eco_start.spef $(ECO_BAD_DIR)/
+	cp $(OUT_DIR)/6_eco.odb $(ECO_BAD_DIR)/
+	cp $(ECO_GATE_START_SPEF) $(ECO_BAD_DIR)/6_eco_start.spef
 	ECO_GATE_DIR=$(ECO_BAD_DIR) ECO_GATE_DAMAGE=$(ECO_BAD_PORT) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/eco_gate.tcl \
 	    > $(ECO_BAD_DIR)/eco_gate.log 2>&1; test $$? -eq 1
 	grep '^eco: fails on [0-9]* router markers in 6_eco_drc.rpt' $(ECO_BAD_DIR)/eco_gate.log
@@ -75,6 +82,20 @@ check-eco-bad:
 	grep '^eco: fails on output port wire $(ECO_BAD_PORT) ' $(ECO_BAD_DIR)/eco_gate.log
 	grep '^eco: FAIL, database kept as 6_eco_failed.odb' $(ECO_BAD_DIR)/eco_gate.log
 	test -e $(ECO_BAD_DIR)/6_eco_failed.odb
+
+# The same gate must fail on hold alone when the hold checks of a copy carry ECO_HOLD_PS of
+# extra uncertainty, which leaves setup, slew, capacitance, markers and port wires as they were.
+check-eco-hold-bad:
+	rm -rf $(ECO_HOLD_DIR)
+	mkdir -p $(ECO_HOLD_DIR)/reports
+	cp $(OUT_DIR)/6_eco.odb $(ECO_HOLD_DIR)/
+	cp $(ECO_GATE_START_SPEF) $(ECO_HOLD_DIR)/6_eco_start.spef
+	if [ -e $(OUT_DIR)/reports/6_eco_drc.rpt ]; then cp $(OUT_DIR)/reports/6_eco_drc.rpt $(ECO_HOLD_DIR)/reports/; fi
+	ECO_GATE_DIR=$(ECO_HOLD_DIR) ECO_GATE_HOLD_PS=$(ECO_HOLD_PS) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/eco_gate.tcl \
+	    > $(ECO_HOLD_DIR)/eco_gate.log 2>&1; test $$? -eq 1
+	grep '^eco: fails on hold -' $(ECO_HOLD_DIR)/eco_gate.log
+	test "$$(grep -c '^eco: fails on' $(ECO_HOLD_DIR)/eco_gate.log)" -eq 1
+	grep '^eco: FAIL, database kept as 6_eco_failed.odb' $(ECO_HOLD_DIR)/eco_gate.log
 
 # A check must end with exit 1, a measured fail, on its bad input and with exit 2 on an input
 # that it cannot read. Any other ending, a pass above all, is listed as a miss.

@@ -129,4 +129,16 @@ if {$port ne ""} {
     drt::check_drc -box [list $xa [expr {$y0 - 500}] [expr {$xa + 10000}] [expr {$y0 + 500}]] -output_file $report
 }
 
+# With ECO_GATE_HOLD_PS set, the hold uncertainty of the constraints is raised by that much.
+if {[info exists ::env(ECO_GATE_HOLD_PS)]} {
+    set channel [open constraints/func.sdc r]
+    set found [regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$} [read $channel] -> hold]
+    close $channel
+    if {!$found} {
+        error "eco gate: no hold uncertainty for all clocks in constraints/func.sdc"
+    }
+    set_clock_uncertainty -hold [expr {$hold + $::env(ECO_GATE_HOLD_PS)}] [all_clocks]
+    puts "eco gate: hold uncertainty $hold ps raised by $::env(ECO_GATE_HOLD_PS) ps"
+}
+
 eco_end_gate $dir/6_eco.odb $dir/reports/6_eco_drc.rpt $dir/6_eco_end.spef {}

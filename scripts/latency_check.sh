@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
+design=${DESIGN_JSON:-design.json}
 
 error() {
     echo "latency_check ERROR $*"
@@ -33,16 +34,16 @@ assertion_misses=()
 trace_misses=()
 bench_misses=()
 
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-    error "cannot read the file list of design.json"
-bench_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') ||
-    error "cannot read the bench files of design.json"
+rtl_files=$(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))') ||
+    error "cannot read the file list of $design"
+bench_files=$(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"]))') ||
+    error "cannot read the bench files of $design"
 for file in $rtl_files $bench_files tb/models/*.sv tests/latency/latency_probe.sv; do
     [ -f "$file" ] || error "$file not found"
 done
 for run in "${runs[@]}"; do
-    python3 -c 'import json, sys; sys.exit(sys.argv[1] not in json.load(open("design.json"))["bench"]["plusargs"])' "$run" ||
-        error "run $run is not a bench run of design.json"
+    python3 -c 'import json, os, sys; sys.exit(sys.argv[1] not in json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["plusargs"])' "$run" ||
+        error "run $run is not a bench run of $design"
 done
 
 build() {

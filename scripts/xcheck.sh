@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
+design=${DESIGN_JSON:-design.json}
 
 error() {
     echo "xcheck ERROR $*"
@@ -29,8 +30,8 @@ mkdir -p "$work"
 # sources
 case $mode in
     rtl)
-        files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-            error "cannot read the file list of design.json"
+        files=$(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))') ||
+            error "cannot read the file list of $design"
         # Icarus cannot parse concurrent assertions, so a copy without them is simulated.
         # They drive nothing, and every line keeps its number.
         sources=()
