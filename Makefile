@@ -65,7 +65,8 @@ pdn: $(OUT_DIR)/3_pdn.odb
 gpl: $(OUT_DIR)/4_gpl.check
 place: $(OUT_DIR)/4_place.check
 
-# platform
+# platform, shared with the ECO block, which uses the release block's copy
+ifndef ECO1_BLOCK
 $(STAMP_DIR)/platform.sha: flow/platform.tcl $(KIT_FILES) FORCE
 	$(call stamp,flow/platform.tcl $(KIT_FILES))
 
@@ -73,6 +74,7 @@ $(PLATFORM_DIR)/platform.sha: $(STAMP_DIR)/platform.sha
 	@mkdir -p $(LOG_DIR)
 	tclsh flow/platform.tcl $(PLATFORM_DIR) 2>&1 | tee $(LOG_DIR)/0_platform.log
 	find $(PLATFORM_DIR) -type f ! -name platform.sha | sort | xargs sha256sum > $@
+endif
 
 # The stages of the release block are left out when the ECO block is built in its place
 # (eco/eco1.mk), whose steps start from the routed database of this one.

@@ -7,7 +7,9 @@ and power plans, and the design's own hazards. Each fault found is listed with i
 the test or run that covers it. Tests are runs of the top-level testbench (named by their
 ``+test=`` argument), assertions in the RTL, Murphi models (``make model``) and flow runs
 recorded under ``runs/``. Cases R1 to R6 come from a second reading of the plan, and M1 and
-M2 from the protocol models.
+M2 from the protocol models. Cases C1 to C4 come from the review of release 1.1 (fail log
+clear and ring reset fix, made as a functional ECO on the routed block of release 1.0.1),
+whose bench cases are in the patched testbench of ``eco/tb.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,44 @@ M2 from the protocol models.
      - Only tiles that were idle and lacking a credit in every cycle since the timer started
        are fenced.
      - protocol model; directed case in ``credit``
+   * - C1
+     - An unconditional clear loses records. With a beat failing every cycle, the tester
+       reads ``LOG_STATUS`` (100), reads records 0 to 99 and writes the clear about 65 core
+       cycles after its last read, so records 100 to 164 are erased, and a
+       ``LOG_OVERFLOW`` raised in that window is cleared with them.
+     - high
+     - The clear acts only while ``STATUS`` idle is set and is ignored otherwise. The tester
+       stops its packets, waits for idle, reads the log, clears and reads ``LOG_STATUS``
+       again. A record that meets the clear in its cycle is written at index 0.
+     - ``log``: a clear in traffic (ignored, nothing lost), a clear when idle (count and
+       flag read zero, next records from index 0), a clear swept from 3 to 9 cycles after
+       the last failing beat, and a clear of a full log with ``LOG_OVERFLOW`` set
+   * - C2
+     - Fault of releases 1.0 and 1.0.1. A ``LOG_DATA`` read waits while records are written
+       every cycle, and a ring reset drops the ring request. The first request after the
+       reset raises the request again while the old read still waits, the old read then
+       completes, and the ring answers the new request with it. The request is never
+       carried out.
+     - high
+     - The read is abandoned when its request falls before it completes, and sends no
+       acknowledge.
+     - ``reset_link``: a ring reset during a ``LOG_DATA`` read stalled by 240 records, then
+       a ``RETURN_TILE`` write and read back. On the frozen RTL the read back returns 0
+       (run record "Release 1.1 trial ECO"); release fault ``eco1_read_not_dropped`` of
+       ``sse_eco1``
+   * - C3
+     - A cell list with only the count and overflow gating writes a record that meets the
+       clear at the old index while the count becomes 1, and drops it when the log is full.
+     - medium
+     - The log's write enable, write address, count and overflow logic all change, and the
+       ECO gates follow the patched RTL.
+     - ``equiv`` of ``sse_eco1`` against the synthesis of the patched copy; ``log`` with
+       records in the clear's own cycle at 4 to 8 cycles after the last beat and against a
+       full log; release fault ``eco1_clear_left_out``
+   * - C4
+     - Goals derived from the change alone fail ``goals``: the router reroutes neighbours
+       and cut ends, and hold repair adds cells that the change does not predict.
+     - medium
+     - ``cells_added`` and the other frozen figures are bounded from a trial ECO on the
+       rebuilt start database, with the margin of the plan ("Release 1.1 ECO").
+     - run record "Release 1.1 trial ECO"; goals of ``signoff/sse_eco1.toml``

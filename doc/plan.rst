@@ -410,3 +410,64 @@ with ``test_mode``, so that the port stays low in functional operation, as in th
 instead of following the chain's last flop, which has no reset. Clock gates are ICG cells
 whose test enable is ``scan_en``.
 In the ``shift`` mode all three clocks run at 100 MHz.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``LOG_CONTROL`` and abandons a waiting log read when the ring request
+falls. The frozen RTL is not edited: ``eco/rtl.patch`` holds the change, and ``make``
+applies it with the model and testbench patches to a copy under ``build/eco1``. The copy
+is synthesized by the frozen synthesis script into the reference netlist of the ECO.
+The patch is written so that this synthesis names every register as the release's
+synthesis does, because equivalence pairs registers by name. Only the numbering of the
+eleven unnamed read-port registers differs.
+
+The change needs no register. It is made on the routed database of release 1.0.1 by
+gates in front of the D pins of the registers whose next state changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Registers
+     - Cells
+     - New next state
+   * - ``u_regs.log_rd_req``, ``u_regs.ring_ack``
+     - 4
+     - old next state AND (NOT ``log_rd_req`` OR ``request_seen``)
+   * - clear decode beside ``u_regs``
+     - 5
+     - write of 0x26 with bit 0 set, taken as any register write, AND the two gates of
+       ``STATUS`` bit 4
+   * - ``log_count[8:1]``, ``log_overflow``
+     - 10
+     - old next state AND NOT clear
+   * - ``log_count[0]``
+     - 3
+     - old next state AND NOT clear, OR clear AND record request AND core reset released
+   * - ``port_address[7:0]``
+     - 9
+     - old next state AND NOT (clear AND record request)
+   * - ``port_enable``, ``port_write``
+     - 3
+     - old next state OR (clear AND record request)
+
+The clear comes from the registers beside ``u_regs``. The record request is the inverse of
+the AND term of the log's own write gate, and the core reset is the input of the lowest
+count bit's gate that comes from the reset synchronizer. Each is found by query and checked
+before use. Since no register is added, the clock tree and the 16 scan chains stay as they
+are.
+
+Synthesis merges ``u_rob.free_slot[4]`` into the ``read_address[6]`` registers of the four
+expect slices, which all load ``read_slot[4]``. The release netlist reads it from slice 1
+and the reference from slice 2, so the 31 gate inputs that read slice 1's copy (at either
+polarity, through its inverter and buffer) move to slice 2's. The slice 1 macro keeps its
+own copy.
+
+Each new cell is placed at the middle of the cells that it connects and legalized with every
+other cell locked. The filler and decap cells within 1.5 um and two rows give way and are
+placed again around the new cells. The nets with a changed pin are routed again, first by
+the incremental global router and then by the detailed router at its pinned eight threads.
+The new paths must keep the release repair stage's margins (2 ps of setup and 5 ps of hold)
+at global route, and the routed block must pass the release ECO stage's end gate (no router
+marker, no setup, hold, slew or capacitance miss, no output port wire over 1 kOhm).

@@ -10,7 +10,8 @@ ECO1_START := $(BUILD)/sse/6_final
 
 # the make variables that put the ECO block in the place of the release block
 ECO1_MAKE := ECO1_BLOCK=1 OUT_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/handoff_eco1 SIGNOFF_CONFIG=signoff/sse_eco1.toml \
-    FLOORPLAN_ODB=$(BUILD)/sse/2_floorplan.odb DESIGN_JSON=design_eco1.json COMMITTED_VIEWS_DIR=views_eco1
+    FLOORPLAN_ODB=$(BUILD)/sse/2_floorplan.odb DESIGN_JSON=design_eco1.json COMMITTED_VIEWS_DIR=views_eco1 \
+    ECO_GATE_START_SPEF=$(ECO1_START).spef ECO_GATE_LOG=$(ECO1_LOGS)/6_eco1_route.log
 
 .PHONY: eco1-src eco1-synth eco1 eco1-views eco1-update-views
 

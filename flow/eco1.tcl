@@ -275,6 +275,32 @@ foreach polarity {0 1} {
 }
 set rewired [lsort -unique $rewired]
 puts "eco1: $moved_pins gate inputs moved from slice 1's copy of read_slot\[4\] to slice 2's, nets [join $rewired {, }]"
+# Without those loads slice 1's copy reaches the address pin of its mask macro about 30 ps
+# sooner, and a trial missed hold there by 5.3 ps at FF (26.4 ps before the change). The
+# macro pins on the net of the inverter behind slice 1's QN get a hold buffer.
+set slice_qn [lindex [lindex [lindex $copies 0] 0] 0]
+set inverted_copy ""
+foreach term [$slice_qn getITerms] {
+    if {[$term isInputSignal] && [string match INV* [[[$term getInst] getMaster] getName]]} {
+        set inverted_copy [[[$term getInst] findITerm Y] getNet]
+    }
+}
+if {$inverted_copy eq ""} {
+    error "eco1: no inverter behind slice 1's copy of read_slot\[4\]"
+}
+foreach term [$inverted_copy getITerms] {
+    if {[[[$term getInst] getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set name hold_[llength $added_cells]
+    set delayed [wire $name]
+    $term disconnect
+    $term connect $delayed
+    gate $name HB1xp67 [dict create A $inverted_copy Y $delayed]
+    lappend rewired [$inverted_copy getName]
+    puts "eco1: hold buffer eco1_$name ahead of [[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+set rewired [lsort -unique $rewired]
 set channel [open $out/6_eco1_rewired.txt w]
 puts $channel [join $rewired \n]
 close $channel

@@ -49,6 +49,16 @@ foreach name [split [string trim [read $channel]] \n] {
     lappend rewired_nets $net
 }
 close $channel
+set rewired_cells {}
+foreach net $rewired_nets {
+    foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {[$term isInputSignal] && ![$master isSequential] && [$master getType] ne "BLOCK"} {
+            lappend rewired_cells [[$term getInst] getName]
+        }
+    }
+}
+set rewired_cells [lsort -unique $rewired_cells]
 
 # Every net with a pin on a new cell, or with a pin moved, is routed again.
 proc route_changed {report} {
@@ -75,18 +85,18 @@ proc route_changed {report} {
     global_route -end_incremental -congestion_report_file $report
 }
 
-# timing through the new cells, on placement estimates, since the incremental global route leaves none
-proc report_change {when} {
+# timing through a set of cells, on placement estimates, since the incremental global route
+# leaves none
+proc report_through {when what cells} {
     global test_pins
-    estimate_parasitics -placement
-    set through [get_pins -of_objects [get_cells eco1_*] -filter "direction == output"]
+    set through [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
     set_case_analysis 0 $test_pins
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner ss -through $through -sort_by_slack -group_path_count 1] 0] slack]
     unset_case_analysis $test_pins
     set hold_ff [get_property [lindex [find_timing_paths -path_delay min -corner ff -through $through -sort_by_slack -group_path_count 1] 0] slack]
     set hold_ss [get_property [lindex [find_timing_paths -path_delay min -corner ss -through $through -sort_by_slack -group_path_count 1] 0] slack]
-    puts [format "eco1: %s, paths through the new cells: setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS; %d slew and %d capacitance violations in the block" \
-        $when $setup $hold_ff $hold_ss [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts [format "eco1: %s, paths through %s: setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" \
+        $when $what $setup $hold_ff $hold_ss]
     set_case_analysis 0 $test_pins
     report_checks -path_delay max -corner ss -through $through -format full_clock_expanded -fields {slew cap fanout}
     unset_case_analysis $test_pins
@@ -125,8 +135,13 @@ write_db $out/6_eco1_grt.odb
 # The new paths must keep the margins of the release's repair stage (2 ps of setup, 5 ps of hold)
 # on these estimates. Hold and setup repair here would act on the whole block, whose other nets
 # read the estimates some picoseconds apart from their extraction, so a change that misses the
-# margins stops the flow instead.
-lassign [report_change "global route"] setup hold_ff hold_ss
+# margins stops the flow instead. The paths through the cells on the nets whose pins moved are
+# reported and judged after routing, on extraction, since most of their wires are unchanged.
+estimate_parasitics -placement
+lassign [report_through "global route" "the new cells" eco1_*] setup hold_ff hold_ss
+report_through "global route" "the cells on nets with moved pins" $rewired_cells
+puts [format "eco1: %d slew and %d capacitance violations in the block" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 if {$setup < 2.0 || min($hold_ff, $hold_ss) < 5.0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
     error "eco1: the new paths miss the margins at global route"
 }

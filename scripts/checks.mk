@@ -149,6 +149,8 @@ check-own-bad:
 	@$(call expect_exit,handoff_reference_unreadable,2,python3 scripts/sdc_readback.py func --handoff $(HANDOFF_DIR) --reference $(BAD_DIR)/unreadable.v --result $(BAD_DIR)/handoff_unreadable.txt)
 	@$(MAKE) --no-print-directory check-eco-bad > $(BAD_DIR)/eco_gate.log 2>&1 || echo "eco_gate: check-eco-bad failed" >> $(BAD_DIR)/missed; \
 	    tail -n 1 $(BAD_DIR)/eco_gate.log
+	@$(MAKE) --no-print-directory check-eco-hold-bad > $(BAD_DIR)/eco_hold.log 2>&1 || echo "eco_hold: check-eco-hold-bad failed" >> $(BAD_DIR)/missed; \
+	    tail -n 1 $(BAD_DIR)/eco_hold.log
 	@$(MAKE) --no-print-directory top-hold-example > $(BAD_DIR)/example.log 2>&1 || echo "example: top-hold-example failed" >> $(BAD_DIR)/missed; \
 	    tail -n 1 $(BAD_DIR)/example.log
 	@$(call expect_exit,example_top_unjoined,1,HANDOFF_DIR=$(HANDOFF_DIR) EXAMPLE_WORK=$(BAD_DIR)/example EXAMPLE_READING=flat EXAMPLE_CORNER=ff EXAMPLE_PORT=$(EXAMPLE_PORT) CELL_LIBS="$(LIBS_FF)" EXAMPLE_NO_TOP_SPEF=1 sta -no_splash -exit scripts/top_hold_example.tcl,is on a partially annotated net)

@@ -54,12 +54,11 @@ built = "build/sse_eco1/views/*.lef"
 committed = "views_eco1/*.lib"
 built = "build/sse_eco1/views/*.lib"
 
-# the ECO block against the routed block of release 1.0.1
+# the ECO block against the routed block of release 1.0.1; the change adds no register, so
+# the clock tree is kept as well
 [frozen]
 start = "build/sse/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler and decap cells beside the new cells give way to them and are placed again around them (flow/eco1.tcl, flow/eco1_route.tcl); the change adds no register, so the clock tree is kept"
 
 # clock domain crossings
 [[crossing]]
