@@ -11,6 +11,20 @@ Figures marked *signed off* were measured by the sign-off command in the release
 commit 9aafe5b, release 1.0 (run record "Release run"). The clock table, the results of
 the hand-off checks and the comparison of the views come from the same run.
 
+Release 1.1
+-----------
+
+Release 1.1 is made on the routed block of release 1.0.1 and keeps its outline, pins, pin
+order, placed cells, clock tree and scan chains. For the chip it changes three things:
+
+- The core register map gains ``LOG_CONTROL`` at 0x026 (interface specification,
+  "Registers"). The tester's drain sequence for the fail log is given in "Compare and fail
+  log" there.
+- A ring reset during a stalled ``LOG_DATA`` read no longer makes the block answer the next
+  core request with the old read. The ring controller needs no change for this.
+- The views are those of the ECO block, committed under ``views_eco1/``; ``views/`` keeps
+  those of release 1.0.1. VIEWS_DIFF_TABLE
+
 Tiles and fabric
 ----------------
 

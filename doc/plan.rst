@@ -462,7 +462,9 @@ Synthesis merges ``u_rob.free_slot[4]`` into the ``read_address[6]`` registers o
 expect slices, which all load ``read_slot[4]``. The release netlist reads it from slice 1
 and the reference from slice 2, so the 31 gate inputs that read slice 1's copy (at either
 polarity, through its inverter and buffer) move to slice 2's. The slice 1 macro keeps its
-own copy.
+own copy. Without those loads the copy reaches the address pin of slice 1's mask macro
+about 30 ps sooner, so a hold buffer (``HB4xp67``) goes ahead of that pin. The change thus
+adds 35 cells.
 
 Each new cell is placed at the middle of the cells that it connects and legalized with every
 other cell locked. The filler and decap cells within 1.5 um and two rows give way and are

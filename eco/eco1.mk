@@ -13,7 +13,7 @@ ECO1_MAKE := ECO1_BLOCK=1 OUT_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/handoff_eco1 
     FLOORPLAN_ODB=$(BUILD)/sse/2_floorplan.odb DESIGN_JSON=design_eco1.json COMMITTED_VIEWS_DIR=views_eco1 \
     ECO_GATE_START_SPEF=$(ECO1_START).spef ECO_GATE_LOG=$(ECO1_LOGS)/6_eco1_route.log
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-update-views
+.PHONY: eco1-src eco1-synth eco1 eco1-update-views eco1-do
 
 eco1-src: $(ECO1_SRC)/patched.sha
 eco1-synth: $(ECO1_DIR)/1_synth.v
@@ -24,6 +24,10 @@ eco1:
 
 eco1-update-views:
 	$(MAKE) $(ECO1_MAKE) update-views
+
+# any target of the release block, made for the ECO block: make eco1-do TARGET=check-views
+eco1-do:
+	$(MAKE) $(ECO1_MAKE) $(TARGET)
 
 # patched copy of the frozen RTL, reference model and testbench; a patch that does not apply exactly stops here
 $(ECO1_STAMPS)/src.sha: $(ECO1_PATCHES) $(ECO1_BASE) FORCE

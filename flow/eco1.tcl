@@ -276,8 +276,9 @@ foreach polarity {0 1} {
 set rewired [lsort -unique $rewired]
 puts "eco1: $moved_pins gate inputs moved from slice 1's copy of read_slot\[4\] to slice 2's, nets [join $rewired {, }]"
 # Without those loads slice 1's copy reaches the address pin of its mask macro about 30 ps
-# sooner, and a trial missed hold there by 5.3 ps at FF (26.4 ps before the change). The
-# macro pins on the net of the inverter behind slice 1's QN get a hold buffer.
+# sooner, and a trial missed hold there by 5.3 ps at FF (26.4 ps before the change), and by
+# 2.0 ps behind an HB1xp67. The macro pins on the net of the inverter behind slice 1's QN get
+# the largest hold buffer, about 19 ps more at FF.
 set slice_qn [lindex [lindex [lindex $copies 0] 0] 0]
 set inverted_copy ""
 foreach term [$slice_qn getITerms] {
@@ -296,7 +297,7 @@ foreach term [$inverted_copy getITerms] {
     set delayed [wire $name]
     $term disconnect
     $term connect $delayed
-    gate $name HB1xp67 [dict create A $inverted_copy Y $delayed]
+    gate $name HB4xp67 [dict create A $inverted_copy Y $delayed]
     lappend rewired [$inverted_copy getName]
     puts "eco1: hold buffer eco1_$name ahead of [[$term getInst] getName]/[[$term getMTerm] getName]"
 }

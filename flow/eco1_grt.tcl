@@ -115,6 +115,29 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
+
+# The router also takes no net that is new to it since the last route, and the nets of the new
+# cells were made in the placement step. Each is made again here, under its name and with its
+# pins, so that the router routes it.
+set remade 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set name [$net getName]
+    set terms [$net getITerms]
+    foreach term $terms {
+        $term disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach term $terms {
+        $term connect $net
+    }
+    incr remade
+}
+puts "eco1: $remade nets without guides made again for the router"
+
 set listened {}
 foreach inst [new_cells] {
     lappend listened {*}[$inst getITerms]
@@ -130,6 +153,16 @@ foreach term $listened {
     }
 }
 route_changed $out/reports/6_eco1_congestion.rpt
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+        && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "eco1: [llength $unguided] nets have no route guides: [lrange $unguided 0 9]"
+}
 write_db $out/6_eco1_grt.odb
 
 # The new paths must keep the margins of the release's repair stage (2 ps of setup, 5 ps of hold)

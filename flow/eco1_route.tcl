@@ -44,6 +44,19 @@ detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter 30 -verbo
 set_thread_count $::env(THREADS)
 puts "eco1: detailed route violations [router_markers $out/reports/6_eco_drc.rpt]"
 
+# every signal net with two pins or more must have a wire, since the router passes over a
+# net that it has no guides for
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+        && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco1: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+}
+
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

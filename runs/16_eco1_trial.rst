@@ -100,6 +100,22 @@ when the new paths miss the release repair stage's margins instead.
 Trial 2
 -------
 
-The ECO script puts a hold buffer (``HB1xp67``) ahead of the macro pins on the net of the
-inverter behind slice 1's QN. At global route the paths through the new cells then read
-+5.4 ps of hold at FF and +35.3 ps of setup at SS on placement estimates.
+The ECO script put a hold buffer (``HB1xp67``) ahead of the macro pins on the net of the
+inverter behind slice 1's QN. At global route the paths through the new cells read +5.4 ps
+of hold at FF and +35.3 ps of setup at SS on placement estimates; markers 297, 56, 4, 3, 0.
+The end gate failed again, with hold -2.0 ps at FF at the same macro pin and setup +1.7 ps.
+
+The frozen final script and the sign-off command were run on the failed database in a
+scratch folder (no GDS, no committed views): frozen 6 of 6 with the same figures as trial 1
+and ``cells_added`` 35, equiv 6 of 6 (586 s), crossings 9 of 9, structure, size, grid,
+placement, electrical, corners and power passed, but ``parasitics`` failed on 35 nets with
+no parasitics, ``eco1_request_seen_net`` among them. None of the 35 new nets had a wire or a
+route guide. The incremental global router takes no net that was made before it started,
+and the detailed router passes over a net without guides and reports no marker for it. The
+end gate's own extraction therefore timed the new nets as ideal wires, and both trials'
+end figures leave them out.
+
+The global route step now makes each net without guides again under its name and with its
+pins once the router listens, and fails if a net with two pins or more is left without
+guides; the route step fails on such a net without a wire. The hold buffer is an
+``HB4xp67`` (about 19 ps more than ``HB1xp67`` at FF).

@@ -2,6 +2,7 @@
 #   openroad -python -no_splash -exit scripts/floorplan_picture.py --odb build/sse/6_final.odb --out runs/floorplan.png
 
 import argparse
+import fnmatch
 import itertools
 import os
 import re
@@ -15,6 +16,8 @@ TEXT_UM = 4.4
 MACRO_TEXT_UM = 3.6
 TICK_UM = 2.0
 CLOSE_UM = 0.6
+MARK_UM = 2.5
+MARK_COLOUR = 0xd00000
 TEXT_FONT = 2
 # advance of one glyph of the font, in text heights
 CHAR_EM = 0.85
@@ -105,7 +108,7 @@ class Picture:
         self.top.shapes(layer).insert(label)
 
 
-def draw(block, classes, units, out_path):
+def draw(block, classes, units, out_path, mark=None):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -132,6 +135,7 @@ def draw(block, classes, units, out_path):
     # the view marks every text origin with a dot in the layer's colour, so the layer is white
     # and the text takes its colour from the view
     text_layer = picture.layer("text", 0xffffff)
+    mark_layer = picture.layer("marked", MARK_COLOUR, frame=MARK_COLOUR)
 
     # cells shaded by unit, closed over the gaps left by fill
     boxes = [[] for _ in CELL_GROUPS]
@@ -151,6 +155,18 @@ def draw(block, classes, units, out_path):
         region = db.Region(shapes)
         region.merge()
         top.shapes(layer).insert(region.sized(close).sized(-close))
+
+    # cells named by --mark, as squares large enough to see at this scale
+    marked = 0
+    if mark:
+        half = int(MARK_UM * um / 2)
+        for inst in block.getInsts():
+            if inst.isPlaced() and fnmatch.fnmatchcase(unit_cells.plain(inst.getName()), mark):
+                centre_x, centre_y = (inst.getBBox().xMin() + inst.getBBox().xMax()) // 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) // 2
+                top.shapes(mark_layer).insert(db.Box(centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+                marked += 1
+        if marked == 0:
+            raise unit_cells.InputError(f"no placed cell matches {mark}")
 
     # power straps on M6 and M7, as thin lines along their centres
     line_half = int(GRID_LINE_UM * um / 2)
@@ -261,9 +277,13 @@ def draw(block, classes, units, out_path):
         [(label, layer) for (label, _, _), layer in zip(CELL_GROUPS, cell_layers)],
         [(label, pin_layers[colour]) for label, colour, _ in INTERFACES] + [("M6 and M7 straps", grid_layer)],
     ]
+    titles = ["cells", "pins"]
+    if marked:
+        rows.append([(f"{marked} cells {mark}", mark_layer)])
+        titles.append("ECO")
     swatch = text
     y = die.yMin() - far - int(1.8 * text)
-    for title, row in zip(("cells", "pins"), rows):
+    for title, row in zip(titles, rows):
         picture.text(text_layer, title, die.xMin(), y, TEXT_UM, anchor="left")
         x = die.xMin() + int(LEGEND_TITLE_UM * um)
         for label, layer in row:
@@ -315,6 +335,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default="build/sse/6_final.odb")
     parser.add_argument("--out", default="runs/floorplan.png")
+    parser.add_argument("--mark", help="cells to mark, by a glob on their names")
     options = parser.parse_args()
     try:
         import klayout.lay  # noqa: F401
@@ -326,7 +347,7 @@ def main():
         if not any(inst.isPlaced() for inst in block.getInsts()):
             raise unit_cells.InputError(f"{options.odb} holds no placed cell")
         classes, units = unit_cells.attribute(block)
-        macros, pins, straps, width, height = draw(block, classes, units, options.out)
+        macros, pins, straps, width, height = draw(block, classes, units, options.out, options.mark)
     except unit_cells.InputError as error:
         print(f"floorplan_picture: {error}")
         sys.exit(2)

@@ -27,6 +27,29 @@ signoff/sse.toml --release` on that build then gave `SIGNOFF PASS sse: 31 passed
 (runs/15_release_1_0_1.rst). `signoff/pending` holds no row. The sign-off command reads one
 list of open items only, so `tb/pending` is not kept.
 
+## Release 1.1 (in preparation)
+
+Release 1.1 adds the `LOG_CONTROL` register (0x026), through which the tester empties the
+fail log within a session while the engine is idle, and fixes the fault of releases 1.0 and
+1.0.1 in which a ring reset during a stalled `LOG_DATA` read makes the block answer the
+next core request with the old read (interface specification, "Compare and fail log",
+"Requests that meet" and "Reset of one domain"; design review C1 to C4). It is made as a
+functional ECO on the routed block of release 1.0.1 and signed off as the configuration
+`sse_eco1`, whose locked limits equal those of `sse`:
+
+- `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` hold the change; `make eco1-src`
+  applies them to a copy under `build/eco1`, and `make eco1-synth` synthesizes the patched
+  copy with the frozen script into the reference netlist. `rtl/` and `tb/` stay frozen.
+- `flow/eco1.tcl` adds 35 cells and moves 31 gate inputs on `build/sse/6_final.odb`,
+  `flow/eco1_grt.tcl` routes the changed nets globally and checks the new paths' margins,
+  and `flow/eco1_route.tcl` fills, routes them in detail and applies the end gate of the
+  release's ECO stage. The frozen final, stream, view and hand-off rules then run on the ECO
+  block in `build/sse_eco1` (`make eco1`; `make eco1-do TARGET=...` for any other target).
+- `make signoff` builds and signs off `sse` and then the ECO block, each with its own
+  checks, and ends non-zero if anything fails.
+
+RELEASE_11_STATE
+
 ## Release 1.0.1
 
 - Release commit: 61b7dac (RTL 00aad90). Its record is runs/15_release_1_0_1.rst and its
@@ -94,7 +117,7 @@ list of open items only, so `tb/pending` is not kept.
 ## Since release 1.0.1
 
 These changes landed on main after the release commit and are not part of release 1.0.1.
-They change no RTL, no flow stage and no view.
+They change no RTL, no flow stage and no view of the release block.
 
 - The placement check (ea46028) also judges every macro's signal pins on the routing
   tracks of their layer, the rows out of the 1.08 um keep-out around each macro, each
@@ -109,6 +132,15 @@ They change no RTL, no flow stage and no view.
   (latest) below the flat reading, and `scripts/top_hold_compare.py` fails outside 3 ps.
   Bad inputs (top nets left out, flat reading shifted by 6 ps, unreadable log) are in
   `make check-own-bad`, which passed with them on a copy of the release build (run 15).
+- The ECO stage's end gate is seen failing on its hold reason alone: `make
+  check-eco-hold-bad` raises the constraints' hold uncertainty by 30 ps on a copy of the
+  stage's database, and the gate then fails with `eco: fails on hold -24.8 ps` and no other
+  reason (setup +9.8 ps, 0 slew and capacitance violations, 0 markers, no long port wire),
+  on the release build of run 15. It is part of `make check-own-bad`.
+- The work towards release 1.1 (next section): `eco/`, `flow/eco1*.tcl`,
+  `signoff/sse_eco1.toml` and its locked limits, `design_eco1.json`, and the ECO block's
+  own make rules (`eco/eco1.mk`). The block of release 1.0.1 rebuilds from the same
+  stage scripts as before.
 
 ## Release 1.0
 
