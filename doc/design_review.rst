@@ -195,7 +195,7 @@ whose bench cases are in the patched testbench of ``eco/tb.patch``.
      - ``reset_link``: a ring reset during a ``LOG_DATA`` read stalled by 240 records, then
        a ``RETURN_TILE`` write and read back. On the frozen RTL the read back returns 0
        (run record "Release 1.1 trial ECO"); release fault ``eco1_read_not_dropped`` of
-       ``sse_eco1``
+       ``sse_eco1`` (not yet run)
    * - C3
      - A cell list with only the count and overflow gating writes a record that meets the
        clear at the old index while the count becomes 1, and drops it when the log is full.
@@ -204,11 +204,12 @@ whose bench cases are in the patched testbench of ``eco/tb.patch``.
        ECO gates follow the patched RTL.
      - ``equiv`` of ``sse_eco1`` against the synthesis of the patched copy; ``log`` with
        records in the clear's own cycle at 4 to 8 cycles after the last beat and against a
-       full log; release fault ``eco1_clear_left_out``
+       full log; release fault ``eco1_clear_left_out`` (not yet run)
    * - C4
      - Goals derived from the change alone fail ``goals``: the router reroutes neighbours
        and cut ends, and hold repair adds cells that the change does not predict.
      - medium
      - ``cells_added`` and the other frozen figures are bounded from a trial ECO on the
        rebuilt start database, with the margin of the plan ("Release 1.1 ECO").
-     - run record "Release 1.1 trial ECO"; goals of ``signoff/sse_eco1.toml``
+     - run record "Release 1.1 trial ECO"; goals of ``signoff/sse_eco1.toml``, set from the
+       first trial through the end gate (no trial has passed it yet)

@@ -22,8 +22,10 @@ order, placed cells, clock tree and scan chains. For the chip it changes three t
   log" there.
 - A ring reset during a stalled ``LOG_DATA`` read no longer makes the block answer the next
   core request with the old read. The ring controller needs no change for this.
-- The views are those of the ECO block, committed under ``views_eco1/``; ``views/`` keeps
-  those of release 1.0.1. VIEWS_DIFF_TABLE
+- The views will be those of the ECO block, committed under ``views_eco1/``, while
+  ``views/`` keeps those of release 1.0.1. No ECO block has passed its end gate yet, so these
+  views and the ports whose models move have not been produced (run record "Release 1.1
+  trial ECO").
 
 Tiles and fabric
 ----------------

@@ -433,8 +433,9 @@ gates in front of the D pins of the registers whose next state changes:
      - Cells
      - New next state
    * - ``u_regs.log_rd_req``, ``u_regs.ring_ack``
-     - 4
-     - old next state AND (NOT ``log_rd_req`` OR ``request_seen``)
+     - 5
+     - old next state AND (NOT ``log_rd_req`` OR ``request_seen``), with a buffer beside
+       ``log_rd_req`` for the decode's loads on its QN net
    * - clear decode beside ``u_regs``
      - 5
      - write of 0x26 with bit 0 set, taken as any register write, AND the two gates of
@@ -464,7 +465,7 @@ and the reference from slice 2, so the 31 gate inputs that read slice 1's copy (
 polarity, through its inverter and buffer) move to slice 2's. The slice 1 macro keeps its
 own copy. Without those loads the copy reaches the address pin of slice 1's mask macro
 about 30 ps sooner, so a hold buffer (``HB4xp67``) goes ahead of that pin. The change thus
-adds 35 cells.
+adds 36 cells.
 
 Each new cell is placed at the middle of the cells that it connects and legalized with every
 other cell locked. The filler and decap cells within 1.5 um and two rows give way and are
@@ -473,3 +474,12 @@ the incremental global router and then by the detailed router at its pinned eigh
 The new paths must keep the release repair stage's margins (2 ps of setup and 5 ps of hold)
 at global route, and the routed block must pass the release ECO stage's end gate (no router
 marker, no setup, hold, slew or capacitance miss, no output port wire over 1 kOhm).
+
+The frozen figures of the ECO are bounded by goals of ``signoff/sse_eco1.toml``, taken from
+the first trial that passes the end gate. ``cells_added`` may exceed that trial's count by
+five cells, for the buffers that a repair of a rebuilt start could add. ``nets_rerouted``
+may reach 1.5 times the trial's count, because the router also reroutes neighbours and cut
+ends, and the count moved from 44 to 55 between two trials whose change differed by one
+cell. ``cells_removed``, ``cells_resized`` and ``cells_moved`` stay at 0. The
+stages repeat exactly at their pinned thread counts from a start that is equal byte for
+byte, so a release run is expected to give the trial's figures.

@@ -117,7 +117,10 @@ proc patch_register {register name master input connections} {
 
 # LOG_DATA read dropped when the ring request falls
 # keep = !log_rd_req || request_seen, and both registers load 0 without it
-set read_waiting_n [inverted u_regs.log_rd_req]
+# The decode's two loads on the QN net of log_rd_req cost the register read path 11.6 ps of
+# setup in a trial (to -1.8 ps at SS), so a buffer beside the flop drives them.
+set read_waiting_n [wire read_waiting]
+gate read_waiting BUFx2 [dict create A [inverted u_regs.log_rd_req] Y $read_waiting_n]
 set request_seen_n [inverted u_regs.u_ring_req_sync.stage_last]
 set request_seen [wire request_seen]
 gate request_seen INVx1 [dict create A $request_seen_n Y $request_seen]
@@ -343,6 +346,7 @@ foreach pass {1 2 3} {
         }
     }
 }
+[$block findInst eco1_read_waiting] setLocation {*}[[register u_regs.log_rd_req] getLocation]
 set margin_x [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
 set margin_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set fill {}

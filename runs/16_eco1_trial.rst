@@ -105,11 +105,17 @@ inverter behind slice 1's QN. At global route the paths through the new cells re
 of hold at FF and +35.3 ps of setup at SS on placement estimates; markers 297, 56, 4, 3, 0.
 The end gate failed again, with hold -2.0 ps at FF at the same macro pin and setup +1.7 ps.
 
-The frozen final script and the sign-off command were run on the failed database in a
-scratch folder (no GDS, no committed views): frozen 6 of 6 with the same figures as trial 1
-and ``cells_added`` 35, equiv 6 of 6 (586 s), crossings 9 of 9, structure, size, grid,
-placement, electrical, corners and power passed, but ``parasitics`` failed on 35 nets with
-no parasitics, ``eco1_request_seen_net`` among them. None of the 35 new nets had a wire or a
+The frozen final script and the sign-off command (``-j 4``) were run on the failed database
+in a scratch folder, with no GDS and no committed views: ``SIGNOFF FAIL scratch_t2: 24
+passed; failed: routing, drc, lvs, parasitics, slack, rebuilt, record``. Passed: lock,
+design, size, structure, grid, placement, frozen (6 of 6; ``cells_added`` 35,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` 55), equiv
+(6 of 6, 586 s), crossings (9 of 9), bench, electrical, corners, power, coverage, macros,
+ir, gatesim (24 of 24), exceptions, clocks, constrained, sdc, mutants, rtl and goals (the
+outline goal). ``drc`` and ``lvs`` had no GDS, ``rebuilt`` no committed views and
+``record`` no rows of ``sse_eco1``. ``slack`` failed on the hold miss (-1.99 ps at FF,
+func and shift), and ``parasitics`` and ``routing`` on 35 nets with no parasitics and
+open, ``eco1_request_seen_net`` among them. None of the 35 new nets had a wire or a
 route guide. The incremental global router takes no net that was made before it started,
 and the detailed router passes over a net without guides and reports no marker for it. The
 end gate's own extraction therefore timed the new nets as ideal wires, and both trials'
@@ -119,3 +125,80 @@ The global route step now makes each net without guides again under its name and
 pins once the router listens, and fails if a net with two pins or more is left without
 guides; the route step fails on such a net without a wire. The hold buffer is an
 ``HB4xp67`` (about 19 ps more than ``HB1xp67`` at FF).
+
+The lines of the route step's wire check, run by themselves on trial 2's database, stop with
+``eco1: 35 nets have no wire: eco1_request_seen_net eco1_read_keep_net ...``. The check
+inside the steps has not been seen failing in a stage run.
+
+Trial 3
+-------
+
+With the nets made again, the global route step reported ``35 nets without guides made
+again for the router`` and 80 nets routed again, and through the new cells +35.3 ps of
+setup at SS and +31.2 ps of hold at FF on placement estimates. The detailed router went from
+584 markers to 0, and the end gate failed on setup alone:
+
+.. code-block:: text
+
+   eco: end setup -1.8 ps at SS, hold 5.2 ps at FF and 9.7 ps at SS, 0 slew and 0 capacitance
+        violations, 0 router markers
+   eco: fails on setup -1.8 ps at SS
+
+The path runs from ``u_regs.log_rd_req`` (QN) into ``u_regs.ring_read_data[6]``, the
+register read multiplexer, which the change leaves as it was. The decode's two new loads on
+that QN net (``eco1_read_keep`` and ``eco1_access_idle``, 7 to 15 um away) cost it 11.6 ps
+against the start's +9.8 ps. The hold buffer put the mask macro's address path back at the
+start's figure (+5.2 ps at FF).
+
+Trial 4
+-------
+
+A buffer (``eco1_read_waiting``, ``BUFx2``) beside ``u_regs.log_rd_req`` now drives the two
+decode loads, so the flop's QN net carries one pin more than in the start. The change adds
+36 cells.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells added
+     - Markers
+     - End setup (SS)
+     - End hold (FF)
+     - Gate
+   * - start (release 1.0.1)
+     - 
+     - 
+     - +9.8 ps
+     - +5.2 ps
+     - 
+   * - 1
+     - 34
+     - 298, 55, 1, 0
+     - +1.7 ps (new nets unrouted)
+     - -5.3 ps
+     - FAIL
+   * - 2
+     - 35
+     - 297, 56, 4, 3, 0
+     - +1.7 ps (new nets unrouted)
+     - -2.0 ps
+     - FAIL
+   * - 3
+     - 35
+     - 584, 63, 15, 3, 0
+     - -1.8 ps
+     - +5.2 ps
+     - FAIL
+   * - 4
+     - 36
+     - TRIAL4_MARKERS
+     - TRIAL4_SETUP
+     - TRIAL4_HOLD
+     - TRIAL4_GATE
+
+Not run: a sign-off run of any block that passed the end gate, the release faults of
+``sse_eco1``, its own checks on an ECO block, its views and hand-off, and ``--record``.

@@ -184,3 +184,12 @@ Runs
      - 0
      - 0 (258 rules)
      - 9,786
+   * - :doc:`16_eco1_trial`
+     - 4065a47 to the commit of the record, on a build of 61b7dac
+     - release 1.1 trial ECOs on the routed block of 1.0.1; patched bench on the frozen RTL; sign-off command on trial 2's block in a scratch folder (24 checks passed, failed on unrouted new nets and hold); no trial through the end gate yet
+     - -1.8 ps (trial 3, flow)
+     - not measured
+     - +5.2 ps (trial 3, flow)
+     - 0
+     - 0 router markers (DRC not run)
+     - not measured

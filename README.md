@@ -40,7 +40,7 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
 - `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` hold the change; `make eco1-src`
   applies them to a copy under `build/eco1`, and `make eco1-synth` synthesizes the patched
   copy with the frozen script into the reference netlist. `rtl/` and `tb/` stay frozen.
-- `flow/eco1.tcl` adds 35 cells and moves 31 gate inputs on `build/sse/6_final.odb`,
+- `flow/eco1.tcl` adds 36 cells and moves 31 gate inputs on `build/sse/6_final.odb`,
   `flow/eco1_grt.tcl` routes the changed nets globally and checks the new paths' margins,
   and `flow/eco1_route.tcl` fills, routes them in detail and applies the end gate of the
   release's ECO stage. The frozen final, stream, view and hand-off rules then run on the ECO
@@ -48,7 +48,35 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
 - `make signoff` builds and signs off `sse` and then the ECO block, each with its own
   checks, and ends non-zero if anything fails.
 
-RELEASE_11_STATE
+Release 1.1 is **not declared and not signed off**. No ECO block has yet passed the end
+gate, so the configuration `sse_eco1` has not been run whole on a finished block, its
+`[[goal]]` bounds on the frozen figures are not set, `views_eco1/` does not exist, and no
+release run has been made (runs/16_eco1_trial.rst). What has been run:
+
+- the patched testbench on the frozen RTL: `reset_link` fails with `RETURN_TILE reads
+  00000000 after a ring reset that met a waiting LOG_DATA read, 43 was written` (the fault
+  of 1.0.1) and `log` with `LOG_STATUS after LOG_CLEAR of a full log ... reads 80000100`;
+  on the patched copy all twelve runs pass in 18.2 s, with 937 of 937 lines, 416 of 416
+  branches, 30 of 30 and 20 of 20 mutants (`signoff run signoff/sse_eco1.toml --only
+  design,bench,coverage,mutants`, and in CI);
+- four trial ECOs on a copy of the rebuilt release 1.0.1 block (`6_final.odb` SHA-256
+  `add04ae6...`). Trial 1 missed hold by 5.3 ps at FF at slice 1's mask macro, trial 2 by
+  2.0 ps, and both had left the new nets unrouted; trial 3 (all nets routed, markers 584 to
+  0) met hold at FF at +5.2 ps and missed setup by 1.8 ps at SS on
+  `u_regs.log_rd_req` into `u_regs.ring_read_data[6]`, whose QN net carries two decode
+  loads; trial 4 puts a buffer beside that flop for them and was still routing when this
+  was written;
+- the sign-off command on trial 2's block in a scratch folder (no GDS, no views): `frozen`
+  6 of 6 (no start cell moved, removed or resized; `cells_added` 35), `equiv` 6 of 6
+  against the synthesis of the patched copy, `crossings`, `structure`, `size`, `grid`,
+  `placement`, `electrical`, `corners`, `power`, `macros`, `ir`, `bench` and `gatesim` 24
+  of 24 passed; `parasitics` and `routing` failed on the 35 unrouted new nets and `slack`
+  on the hold miss.
+
+Open for release 1.1: an ECO block through the end gate, the whole sign-off of `sse_eco1`
+with goals from that trial, the ECO block's views in `views_eco1/`, its own checks and
+hand-off, the rows of `sse_eco1` in `runs/signoff.csv`, the layout picture with the new cells
+marked, and the release run of both configurations from a fresh clone.
 
 ## Release 1.0.1
 
@@ -232,7 +260,7 @@ build. Every figure that release 1.0 (run 13) also measured came out the same.
 | hand-off | every file from the routed block, constraints self-contained | 18 files with a manifest of commit 61b7dac, tree clean; constraints read back in plain OpenSTA: 0 of 2,870 (func) and 0 of 2,900 (shift) lines differ | 61b7dac, 15, `make handoff` | met |
 | ECO stage | repairs the routed block and routes to 0 markers | in the chain: 12 cells added, 4 output buffers moved to their pins (port wires of 1,000 to 2,025 ohm down to 117 to 228 ohm), markers 307, 12, 9, 0; flow extraction hold at FF +1.2 to +5.2 ps, setup +9.8 ps | 61b7dac, 15 | met |
 | release faults | each own hazard caught | 6 of 6 faults caught: two RTL patches by `scripts/latency_check.sh`, a cut chain by `make check-scan`, an arc dropped from a committed view by `rebuilt` and from a rebuilt view by `make check-views`, an early table moved in a rebuilt view by `make check-views` | 61b7dac, 15, `signoff run --release` | met |
-| CI | about 20 minutes | 11 min 18 s on a quiet machine (8fae30f); 15 min 28 s on ea46028 beside a detailed route and 13 min 23 s on 35eaac3 beside a check run (runs/15_release_1_0_1.rst); 6 of 6 steps | `.ci/run` on a fresh clone with an empty HOME | met |
+| CI | about 20 minutes | 11 min 18 s on a quiet machine (8fae30f); 15 min 28 s on ea46028 beside a detailed route and 13 min 23 s on 35eaac3 beside a check run (runs/15_release_1_0_1.rst); 6 of 6 steps. With the function checks of `sse_eco1` (5558384), 18 min 25 s at the lowest priority beside a detailed route, 8 of 8 steps | `.ci/run` on a fresh clone with an empty HOME | met |
 | top-level hold through the models | within the views' 3 ps of the flat block | earliest -0.16 ps, latest -0.19 ps against flat (`phy_rx_ready` at FF, 222.92 and 310.59 ps through the models) | 35eaac3 on a copy of the build of 61b7dac, 15, `make top-hold-example` | met |
 | modes func and shift, crossings, equivalence | locked limits | sdc, constrained, exceptions, crossings, equiv and rtl pass | 61b7dac, 15 | met |
 | power | reported | 180.1 mW in the workload, 152.7 mW of it in the macros | 61b7dac, 15 | reported |
@@ -246,7 +274,8 @@ There is one level, so no flat timing across levels is needed.
 The test command is `bash .ci/run` (`make ci`). It runs, from a clean checkout:
 
 1. `signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage`, beside the
-   flow and with its own log,
+   flow and with its own log, and the same for `signoff/sse_eco1.toml` on the patched copy
+   that `make eco1-src` writes first (`patch` is installed if missing),
 2. the flow through global placement (`make gpl`: platform copy, synthesis, floorplan,
    power grid, global placement, scan stitching and fanout trees, written to
    `build/sse/4_gpl.odb`), which stops on an unconstrained endpoint, an unmatched
@@ -274,7 +303,9 @@ release commit 9aafe5b beside a sign-off run and the release run's placement 14 
 35eaac3 beside a check run took 15 min 28 s and 13 min 23 s (6 passed, 0 failed). Two earlier runs of 047786f and db10129 took 22 min 47 s and 22 min 16 s at a load
 average of 15 to 38.
 
-`make signoff` builds the block to GDS and its views (abstract LEF, Liberty for the
+`make signoff` builds the release block and then the ECO block of release 1.1, and runs
+the sign-off command and the own checks on each (`signoff-block`, the second time with the
+make variables of `eco/eco1.mk`); for the release block it builds the block to GDS and its views (abstract LEF, Liberty for the
 functional and the shift mode at SS and FF) and runs `signoff run signoff/sse.toml` with the own checks that the command
 does not make: scan shift through every chain, the four-state run, the head check and
 compare latency on RTL and netlists, the SLVT share, the M6 and M7 grid share, the GDS
@@ -306,7 +337,7 @@ Stages rerun when the content of their inputs changes. `build/` may be a link to
 
 Tools: the `signoff` command (the project's sign-off, version 1.6d), Yosys 0.69 with
 `read_slang`, OpenROAD, OpenSTA, Verilator 5.046, Icarus Verilog, KLayout and its Python
-module (`$PYTHON_EXE`), the ORFS ASAP7 platform (`$FLOW_HOME`), GNU make, and rumur
+module (`$PYTHON_EXE`), the ORFS ASAP7 platform (`$FLOW_HOME`), GNU make, GNU patch, and rumur
 (Debian package) for the models.
 
 ## Documents
