@@ -211,5 +211,6 @@ whose bench cases are in the patched testbench of ``eco/tb.patch``.
      - medium
      - ``cells_added`` and the other frozen figures are bounded from a trial ECO on the
        rebuilt start database, with the margin of the plan ("Release 1.1 ECO").
-     - run record "Release 1.1 trial ECO"; goals of ``signoff/sse_eco1.toml``, set from the
-       first trial through the end gate (no trial has passed it yet)
+     - run record "Release 1.1 trial ECO" (trial 4: 36 cells added, 114 nets rerouted);
+       goals of ``signoff/sse_eco1.toml`` (at most 41 and 171; nothing removed, resized or
+       moved), not yet judged by a whole sign-off run

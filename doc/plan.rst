@@ -476,10 +476,11 @@ at global route, and the routed block must pass the release ECO stage's end gate
 marker, no setup, hold, slew or capacitance miss, no output port wire over 1 kOhm).
 
 The frozen figures of the ECO are bounded by goals of ``signoff/sse_eco1.toml``, taken from
-the first trial that passes the end gate. ``cells_added`` may exceed that trial's count by
+the first trial that passed the end gate (trial 4 of the run record "Release 1.1 trial ECO"). ``cells_added`` may exceed that trial's count by
 five cells, for the buffers that a repair of a rebuilt start could add. ``nets_rerouted``
 may reach 1.5 times the trial's count, because the router also reroutes neighbours and cut
 ends, and the count moved from 44 to 55 between two trials whose change differed by one
-cell. ``cells_removed``, ``cells_resized`` and ``cells_moved`` stay at 0. The
+cell. Trial 4 gave 36 cells added and 114 nets rerouted, so the goals are at most 41 and at
+most 171. ``cells_removed``, ``cells_resized`` and ``cells_moved`` stay at 0. The
 stages repeat exactly at their pinned thread counts from a start that is equal byte for
 byte, so a release run is expected to give the trial's figures.

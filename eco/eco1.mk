@@ -13,7 +13,7 @@ ECO1_MAKE := ECO1_BLOCK=1 OUT_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/handoff_eco1 
     FLOORPLAN_ODB=$(BUILD)/sse/2_floorplan.odb DESIGN_JSON=design_eco1.json COMMITTED_VIEWS_DIR=views_eco1 \
     ECO_GATE_START_SPEF=$(ECO1_START).spef ECO_GATE_LOG=$(ECO1_LOGS)/6_eco1_route.log
 
-.PHONY: eco1-src eco1-synth eco1 eco1-update-views eco1-do
+.PHONY: eco1-src eco1-synth eco1 eco1-update-views eco1-do eco1-picture
 
 eco1-src: $(ECO1_SRC)/patched.sha
 eco1-synth: $(ECO1_DIR)/1_synth.v
@@ -24,6 +24,11 @@ eco1:
 
 eco1-update-views:
 	$(MAKE) $(ECO1_MAKE) update-views
+
+# the ECO block with its new cells marked
+eco1-picture:
+	$(OPENROAD) -python -no_splash -exit scripts/floorplan_picture.py --odb $(ECO1_DIR)/6_final.odb \
+	    --out runs/eco1_floorplan.png --mark 'eco1_*'
 
 # any target of the release block, made for the ECO block: make eco1-do TARGET=check-views
 eco1-do:

@@ -155,7 +155,18 @@ Trial 4
 
 A buffer (``eco1_read_waiting``, ``BUFx2``) beside ``u_regs.log_rd_req`` now drives the two
 decode loads, so the flop's QN net carries one pin more than in the start. The change adds
-36 cells.
+36 cells. The global route step made 36 nets again and routed 81; the detailed router went
+from 587 markers to 0, and the end gate passed:
+
+.. code-block:: text
+
+   eco: end setup 3.3 ps at SS, hold 5.2 ps at FF and 9.7 ps at SS, 0 slew and 0 capacitance
+        violations, 0 router markers
+   eco: end 0 output port wires over 1000 ohm
+   eco: PASS
+
+The three steps took 40 s, about 8 min and 46 min (``make build/sse_eco1/6_eco1_route.done``,
+07:28 to 08:15 UTC). Setup is 6.5 ps below the start's +9.8 ps; hold at FF is the start's.
 
 Before and after
 ----------------
@@ -195,10 +206,12 @@ Before and after
      - FAIL
    * - 4
      - 36
-     - TRIAL4_MARKERS
-     - TRIAL4_SETUP
-     - TRIAL4_HOLD
-     - TRIAL4_GATE
+     - 587, 74, 19, 1, 1, 0
+     - +3.3 ps
+     - +5.2 ps
+     - PASS
 
-Not run: a sign-off run of any block that passed the end gate, the release faults of
-``sse_eco1``, its own checks on an ECO block, its views and hand-off, and ``--record``.
+Not run: a whole sign-off run of trial 4's block, the release faults of ``sse_eco1``, its
+own checks on an ECO block, its hand-off, and ``--record``. On trial 4's database ``signoff run --only frozen`` passed 6 of 6 with ``cells_added``
+36, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 and ``nets_rerouted`` 114,
+from which the goals of ``signoff/sse_eco1.toml`` are set (plan, "Release 1.1 ECO").

@@ -114,3 +114,25 @@ name = "eco1_read_not_dropped"
 patch = "tests/faults/eco1_read_not_dropped.patch"
 fails = "bench"
 release = true
+
+# frozen figures of the ECO, bounded from trial 4 (runs/16_eco1_trial.rst) with the margins of
+# the plan, "Release 1.1 ECO"
+[[goal]]
+figure = "cells_added"
+max = 41
+
+[[goal]]
+figure = "nets_rerouted"
+max = 171
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -48,10 +48,10 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
 - `make signoff` builds and signs off `sse` and then the ECO block, each with its own
   checks, and ends non-zero if anything fails.
 
-Release 1.1 is **not declared and not signed off**. No ECO block has yet passed the end
-gate, so the configuration `sse_eco1` has not been run whole on a finished block, its
-`[[goal]]` bounds on the frozen figures are not set, `views_eco1/` does not exist, and no
-release run has been made (runs/16_eco1_trial.rst). What has been run:
+Release 1.1 is **not declared and not signed off**. Its fourth trial ECO passed the end
+gate, but the configuration `sse_eco1` has not yet been run whole on that block, so no
+sign-off figure of release 1.1 exists, and no release run has been made (runs/16_eco1_trial.rst).
+What has been run:
 
 - the patched testbench on the frozen RTL: `reset_link` fails with `RETURN_TILE reads
   00000000 after a ring reset that met a waiting LOG_DATA read, 43 was written` (the fault
@@ -61,22 +61,25 @@ release run has been made (runs/16_eco1_trial.rst). What has been run:
   design,bench,coverage,mutants`, and in CI);
 - four trial ECOs on a copy of the rebuilt release 1.0.1 block (`6_final.odb` SHA-256
   `add04ae6...`). Trial 1 missed hold by 5.3 ps at FF at slice 1's mask macro, trial 2 by
-  2.0 ps, and both had left the new nets unrouted; trial 3 (all nets routed, markers 584 to
-  0) met hold at FF at +5.2 ps and missed setup by 1.8 ps at SS on
-  `u_regs.log_rd_req` into `u_regs.ring_read_data[6]`, whose QN net carries two decode
-  loads; trial 4 puts a buffer beside that flop for them and was still routing when this
-  was written;
-- the sign-off command on trial 2's block in a scratch folder (no GDS, no views): `frozen`
-  6 of 6 (no start cell moved, removed or resized; `cells_added` 35), `equiv` 6 of 6
-  against the synthesis of the patched copy, `crossings`, `structure`, `size`, `grid`,
-  `placement`, `electrical`, `corners`, `power`, `macros`, `ir`, `bench` and `gatesim` 24
-  of 24 passed; `parasitics` and `routing` failed on the 35 unrouted new nets and `slack`
-  on the hold miss.
+  2.0 ps, and both had left the new nets unrouted; trial 3 met hold and missed setup by
+  1.8 ps at SS on `u_regs.log_rd_req` into `u_regs.ring_read_data[6]`. Trial 4, with a
+  buffer beside that flop for the decode's loads, routed from 587 markers to 0 and passed
+  the end gate at setup +3.3 ps (SS) and hold +5.2 ps (FF), flow extraction; `signoff run
+  --only frozen` on it: 6 of 6, 36 cells added, nothing removed, resized or moved, 114 nets
+  rerouted, from which the goals are set;
+- the sign-off command on trial 2's block in a scratch folder (no GDS, no views): `frozen`,
+  `equiv` against the synthesis of the patched copy, `crossings`, `rtl`, `gatesim` 24 of
+  24, `mutants`, `sdc` and 17 more passed; `parasitics` and `routing` failed on the 35
+  unrouted new nets and `slack` on the hold miss, all three mended in trials 3 and 4.
 
-Open for release 1.1: an ECO block through the end gate, the whole sign-off of `sse_eco1`
-with goals from that trial, the ECO block's views in `views_eco1/`, its own checks and
-hand-off, the rows of `sse_eco1` in `runs/signoff.csv`, the layout picture with the new cells
-marked, and the release run of both configurations from a fresh clone.
+![ECO block of trial 4: the 36 new cells marked in red](runs/eco1_floorplan.png)
+
+The picture is drawn by `make eco1-picture` (`scripts/floorplan_picture.py --mark
+'eco1_*'`) from the final database of trial 4's block.
+
+Open for release 1.1: the whole sign-off run of `sse_eco1` on trial 4's block, its own
+checks, views in `views_eco1/` and hand-off, the rows of `sse_eco1` in `runs/signoff.csv`,
+the release faults, and the release run of both configurations from a fresh clone.
 
 ## Release 1.0.1
 
