@@ -23,9 +23,16 @@ order, placed cells, clock tree and scan chains. For the chip it changes three t
 - A ring reset during a stalled ``LOG_DATA`` read no longer makes the block answer the next
   core request with the old read. The ring controller needs no change for this.
 - The views will be those of the ECO block, committed under ``views_eco1/``, while
-  ``views/`` keeps those of release 1.0.1. No ECO block has passed its end gate yet, so these
-  views and the ports whose models move have not been produced (run record "Release 1.1
-  trial ECO").
+  ``views/`` keeps those of release 1.0.1. The views written from trial 4's block (run record
+  "Release 1.1 trial ECO") were compared table by table with ``views/`` by
+  ``scripts/views_diff.py``. The abstract is the same file. In the functional models, 51
+  ports (SS) and 33 (FF) move by more than 0.5 ps somewhere in their tables:
+  ``ring_out_data`` bits whose ring word flops now also feed the ``LOG_CONTROL`` decode (up
+  to +17.9 ps at SS and +8.7 ps at FF, against a ring budget of 4 ns), and ``fab_tx_flit``
+  bits whose wires the router moved beside the new cells (up to +9.2 ps at SS and +5.9 ps at
+  FF). ``make check-views`` passed on them (largest difference -2.36 ps at SS, as in release
+  1.0.1), and they are committed under ``views_eco1/``. The sign-off's port skew has not yet
+  judged the ECO block.
 
 Tiles and fabric
 ----------------

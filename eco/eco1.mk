@@ -101,4 +101,6 @@ $(OUT_DIR)/6_eco.odb: $(ECO1_DIR)/6_eco1_route.done ;
 
 $(OUT_DIR)/scan_chains.txt: $(BUILD)/sse/scan_chains.txt
 	cp $< $@
+
+check-scan: $(OUT_DIR)/scan_chains.txt
 endif

@@ -211,7 +211,15 @@ Before and after
      - +5.2 ps
      - PASS
 
-Not run: a whole sign-off run of trial 4's block, the release faults of ``sse_eco1``, its
-own checks on an ECO block, its hand-off, and ``--record``. On trial 4's database ``signoff run --only frozen`` passed 6 of 6 with ``cells_added``
+``make eco1`` then ran the frozen final, stream and view rules on trial 4's block (flow
+extraction setup +11.0 ps for core_clk at SS in ``6_final.log``), and these own checks
+passed on it: ``scan_shift failing_chains 0 of 16 bits_checked 3208 PASS``, ``views: PASS 8
+views (4 late and early pairs), 1242 ports, tolerance 3 ps`` (largest difference -2.36 ps at
+SS, -1.87 ps at FF), pins, Vt mix, grid share, GDS layers and utilization (55.05% final).
+The views were copied to ``views_eco1/``.
+
+Not run: a whole sign-off run of trial 4's block, the release faults of ``sse_eco1``, the
+four-state run, latency, abstract and hand-off checks and the clock table on the ECO block,
+and ``--record``. On trial 4's database ``signoff run --only frozen`` passed 6 of 6 with ``cells_added``
 36, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 and ``nets_rerouted`` 114,
 from which the goals of ``signoff/sse_eco1.toml`` are set (plan, "Release 1.1 ECO").

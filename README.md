@@ -67,6 +67,18 @@ What has been run:
   the end gate at setup +3.3 ps (SS) and hold +5.2 ps (FF), flow extraction; `signoff run
   --only frozen` on it: 6 of 6, 36 cells added, nothing removed, resized or moved, 114 nets
   rerouted, from which the goals are set;
+- `make eco1` (the frozen final, stream and view rules) on trial 4's block, and some own
+  checks on it: `gds_layers shapes 0 PASS`, `pin_order pins 1242 ... PASS`, `vt_mix slvt_pct
+  0.5 PASS`, `grid_share M6_pct 15.5 M7_pct 12.4 PASS`, `utilization starting_pct 48.33
+  final_pct 55.05 PASS`; the abstract equals that of release 1.0.1, and `scripts/views_diff.py`
+  finds the functional models moved by up to +17.9 ps at SS on `ring_out_data` and +9.2 ps on
+  `fab_tx_flit` bits (integration notes, "Release 1.1"). The `fab_tx_flit` moves may bear on
+  the sign-off's port skew, which stood at 40.0 of 45.5 ps in release 1.0.1 and has not been
+  measured on the ECO block. `scan_shift failing_chains 0 of 16 bits_checked 3208 PASS` on the
+  ECO netlist, and `views: PASS 8 views (4 late and early pairs), 1242 ports, tolerance 3 ps`
+  (largest difference -2.36 ps at SS and -1.87 ps at FF, `phy_tx_data[190]`, as in 1.0.1);
+  these views are committed under `views_eco1/` (`make eco1-update-views`). Not run on it:
+  the four-state run, latency, abstract check, hand-off, clock table and the sign-off command
 - the sign-off command on trial 2's block in a scratch folder (no GDS, no views): `frozen`,
   `equiv` against the synthesis of the patched copy, `crossings`, `rtl`, `gatesim` 24 of
   24, `mutants`, `sdc` and 17 more passed; `parasitics` and `routing` failed on the 35
@@ -77,9 +89,10 @@ What has been run:
 The picture is drawn by `make eco1-picture` (`scripts/floorplan_picture.py --mark
 'eco1_*'`) from the final database of trial 4's block.
 
-Open for release 1.1: the whole sign-off run of `sse_eco1` on trial 4's block, its own
-checks, views in `views_eco1/` and hand-off, the rows of `sse_eco1` in `runs/signoff.csv`,
-the release faults, and the release run of both configurations from a fresh clone.
+Open for release 1.1: the whole sign-off run of `sse_eco1` on trial 4's block (port skew
+above all), the own checks not yet run on it and its hand-off, the rows of `sse_eco1` in
+`runs/signoff.csv`, the release faults, and the release run of both configurations from a
+fresh clone.
 
 ## Release 1.0.1
 
