@@ -359,8 +359,8 @@ check-views:
 	python3 scripts/views_check.py --threads $(VIEWS_CHECK_THREADS) $(OUT_DIR)/6_final.odb $(OUT_DIR)/6_final.spef $(VIEWS_DIR)/sse_top.lef \
 	    $(foreach lib,$(VIEWS_LIBS),$(patsubst sse_top_%.lib,%,$(notdir $(lib)))=$(lib))
 
-# sign-off, then the checks that sign-off does not make, the hand-off and the clock table; every step runs,
-# and any failure fails the target
+# sign-off beside the checks that sign-off does not make, the hand-off and the clock table; every step runs,
+# and any failure fails the target. The two read the built block and write separate folders.
 OWN_CHECKS := check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-views check-abstract \
     handoff clock-ports
 
@@ -371,15 +371,23 @@ SIGNOFF_CONFIG ?= signoff/sse.toml
 signoff-block: gds views
 	@mkdir -p $(LOG_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee $(LOG_DIR)/own_checks.log || status=1; \
+	wait $$run || status=1; \
+	cat $(LOG_DIR)/signoff.log; \
 	exit $$status
 
-# the release block, then the ECO block from its routed database
+# the release block up to its routed database, then its sign-off beside the ECO block, which starts
+# from that database. The release block's output goes to its log and is shown when both have ended.
+ECO1_FROM_RELEASE := $(ECO1_START).odb $(ECO1_START).spef $(BUILD)/sse/2_floorplan.odb $(BUILD)/sse/scan_chains.txt
 signoff:
+	$(MAKE) $(ECO1_FROM_RELEASE)
+	@mkdir -p $(LOG_DIR)
 	status=0; \
-	$(MAKE) signoff-block || status=1; \
+	$(MAKE) signoff-block > $(LOG_DIR)/signoff_block.log 2>&1 & release=$$!; \
 	$(MAKE) $(ECO1_MAKE) signoff-block || status=1; \
+	wait $$release || status=1; \
+	cat $(LOG_DIR)/signoff_block.log; \
 	exit $$status
 
 # hand-off to chip integration

@@ -103,4 +103,8 @@ $(OUT_DIR)/scan_chains.txt: $(BUILD)/sse/scan_chains.txt
 	cp $< $@
 
 check-scan: $(OUT_DIR)/scan_chains.txt
+
+# the patched copy and its synthesis, which the sign-off, the four-state run and the latency
+# check read
+signoff-block check-xprop check-latency: $(ECO1_SRC)/patched.sha $(ECO1_DIR)/1_synth.v
 endif

@@ -45,8 +45,9 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
   and `flow/eco1_route.tcl` fills, routes them in detail and applies the end gate of the
   release's ECO stage. The frozen final, stream, view and hand-off rules then run on the ECO
   block in `build/sse_eco1` (`make eco1`; `make eco1-do TARGET=...` for any other target).
-- `make signoff` builds and signs off `sse` and then the ECO block, each with its own
-  checks, and ends non-zero if anything fails.
+- `make signoff` builds `sse` to its routed database, then signs it off beside the ECO
+  block's build and sign-off, each with its own checks, and ends non-zero if anything
+  fails.
 
 Release 1.1 is **not declared and not signed off**. Its fourth trial ECO passed the end
 gate, but the configuration `sse_eco1` has not yet been run whole on that block, so no
@@ -319,9 +320,13 @@ release commit 9aafe5b beside a sign-off run and the release run's placement 14 
 35eaac3 beside a check run took 15 min 28 s and 13 min 23 s (6 passed, 0 failed). Two earlier runs of 047786f and db10129 took 22 min 47 s and 22 min 16 s at a load
 average of 15 to 38.
 
-`make signoff` builds the release block and then the ECO block of release 1.1, and runs
-the sign-off command and the own checks on each (`signoff-block`, the second time with the
-make variables of `eco/eco1.mk`); for the release block it builds the block to GDS and its views (abstract LEF, Liberty for the
+`make signoff` builds the release block to its routed database, and then runs two makes
+side by side: the sign-off command and the own checks on the release block, and the ECO
+block of release 1.1 from that database with its sign-off and own checks (`signoff-block`,
+the second time with the make variables of `eco/eco1.mk`). Within each block the sign-off
+command runs beside the own checks; the release block's output is shown when both blocks
+have ended, and its logs are `build/sse/logs/signoff_block.log`, `signoff.log` and
+`own_checks.log`; for the release block it builds the block to GDS and its views (abstract LEF, Liberty for the
 functional and the shift mode at SS and FF) and runs `signoff run signoff/sse.toml` with the own checks that the command
 does not make: scan shift through every chain, the four-state run, the head check and
 compare latency on RTL and netlists, the SLVT share, the M6 and M7 grid share, the GDS
