@@ -31,8 +31,13 @@ order, placed cells, clock tree and scan chains. For the chip it changes three t
   to +17.9 ps at SS and +8.7 ps at FF, against a ring budget of 4 ns), and ``fab_tx_flit``
   bits whose wires the router moved beside the new cells (up to +9.2 ps at SS and +5.9 ps at
   FF). ``make check-views`` passed on them (largest difference -2.36 ps at SS, as in release
-  1.0.1), and they are committed under ``views_eco1/``. The sign-off's port skew has not yet
-  judged the ECO block.
+  1.0.1), and they are committed under ``views_eco1/``. The sign-off's port skew on the ECO
+  block is that of release 1.0.1: 40.0 ps for ``core_clk`` (limit 45.45 ps) and 36.0 ps for
+  ``link_clk`` at SS, and the clock insertion table differs by at most 0.2 ps (run record
+  "Release 1.1: sign-off of the trial ECO block").
+- The hand-off of release 1.1 is ``build/handoff_eco1/`` (``make eco1-do TARGET=handoff``),
+  with the same 18 files as that of release 1.0.1. Its constraints have one timing line
+  fewer in the functional mode (2,869).
 
 Tiles and fabric
 ----------------

@@ -14,8 +14,10 @@ database of release 1.0.1. The result is signed off as its own configuration,
 ``sse_eco1``. The interface specification describes release 1.1 and names where release
 1.0.1 differs.
 
-Release 1.1 is not yet declared. It has no release commit and no release run, so this
-section gives no figures.
+Release 1.1 is not yet declared. It has no release commit and no release run. The ECO
+block of the fourth trial passed the sign-off command whole and every own check (run
+record "Release 1.1: sign-off of the trial ECO block"); the README gives its targets
+against those of release 1.0.1.
 
 Release 1.0.1
 -------------

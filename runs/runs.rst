@@ -186,10 +186,19 @@ Runs
      - 9,786
    * - :doc:`16_eco1_trial`
      - 4065a47 to the commit of the record, on a build of 61b7dac
-     - release 1.1 trial ECOs on the routed block of 1.0.1; patched bench on the frozen RTL; sign-off command on trial 2's block in a scratch folder (24 checks passed, failed on unrouted new nets and hold); no trial through the end gate yet
-     - -1.8 ps (trial 3, flow)
+     - release 1.1 trial ECOs on the routed block of 1.0.1; patched bench on the frozen RTL; sign-off command on trial 2's block in a scratch folder (24 checks passed, failed on unrouted new nets and hold); trial 4 through the end gate and ``make eco1``
+     - -1.8 ps (trial 3), +3.3 ps (trial 4), flow extraction
      - not measured
-     - +5.2 ps (trial 3, flow)
+     - +5.2 ps (trials 3 and 4, flow)
      - 0
      - 0 router markers (DRC not run)
      - not measured
+   * - :doc:`17_eco1_signoff`
+     - 16318eb (block), figures recorded in 0424f66
+     - release 1.1: sign-off command whole on trial 4's ECO block, SIGNOFF PASS sse_eco1 (30 passed), every own check passed, release faults tried with ``release = false``
+     - +3.3 ps
+     - 0
+     - +3.8 ps
+     - 0
+     - 0 (258 rules)
+     - 9,789

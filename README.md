@@ -49,51 +49,74 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
   block's build and sign-off, each with its own checks, and ends non-zero if anything
   fails.
 
-Release 1.1 is **not declared and not signed off**. Its fourth trial ECO passed the end
-gate, but the configuration `sse_eco1` has not yet been run whole on that block, so no
-sign-off figure of release 1.1 exists, and no release run has been made (runs/16_eco1_trial.rst).
+Release 1.1 is **not declared**. The ECO block of the fourth trial passed the sign-off
+command whole, `SIGNOFF PASS sse_eco1: 30 passed; not applicable: antenna, levels, faults,
+record`, and every own check (runs/17_eco1_signoff.rst), and its figures are recorded in
+`runs/signoff.csv` (0424f66). That block was built on a copy of the rebuilt release 1.0.1
+block, not by the release run, which is `make signoff` from a fresh clone of the release
+commit with an empty `build/`, followed by `signoff run signoff/sse_eco1.toml --release`.
+Neither has yet ended on this design, so release 1.1 has no release commit.
+
 What has been run:
 
 - the patched testbench on the frozen RTL: `reset_link` fails with `RETURN_TILE reads
   00000000 after a ring reset that met a waiting LOG_DATA read, 43 was written` (the fault
   of 1.0.1) and `log` with `LOG_STATUS after LOG_CLEAR of a full log ... reads 80000100`;
-  on the patched copy all twelve runs pass in 18.2 s, with 937 of 937 lines, 416 of 416
-  branches, 30 of 30 and 20 of 20 mutants (`signoff run signoff/sse_eco1.toml --only
-  design,bench,coverage,mutants`, and in CI);
+  on the patched copy all twelve runs pass, with 938 of 938 lines, 416 of 416 branches, 30
+  of 30 and 20 of 20 mutants (run 17; also in CI);
 - four trial ECOs on a copy of the rebuilt release 1.0.1 block (`6_final.odb` SHA-256
   `add04ae6...`). Trial 1 missed hold by 5.3 ps at FF at slice 1's mask macro, trial 2 by
   2.0 ps, and both had left the new nets unrouted; trial 3 met hold and missed setup by
   1.8 ps at SS on `u_regs.log_rd_req` into `u_regs.ring_read_data[6]`. Trial 4, with a
   buffer beside that flop for the decode's loads, routed from 587 markers to 0 and passed
-  the end gate at setup +3.3 ps (SS) and hold +5.2 ps (FF), flow extraction; `signoff run
-  --only frozen` on it: 6 of 6, 36 cells added, nothing removed, resized or moved, 114 nets
-  rerouted, from which the goals are set;
-- `make eco1` (the frozen final, stream and view rules) on trial 4's block, and some own
-  checks on it: `gds_layers shapes 0 PASS`, `pin_order pins 1242 ... PASS`, `vt_mix slvt_pct
-  0.5 PASS`, `grid_share M6_pct 15.5 M7_pct 12.4 PASS`, `utilization starting_pct 48.33
-  final_pct 55.05 PASS`; the abstract equals that of release 1.0.1, and `scripts/views_diff.py`
-  finds the functional models moved by up to +17.9 ps at SS on `ring_out_data` and +9.2 ps on
-  `fab_tx_flit` bits (integration notes, "Release 1.1"). The `fab_tx_flit` moves may bear on
-  the sign-off's port skew, which stood at 40.0 of 45.5 ps in release 1.0.1 and has not been
-  measured on the ECO block. `scan_shift failing_chains 0 of 16 bits_checked 3208 PASS` on the
-  ECO netlist, and `views: PASS 8 views (4 late and early pairs), 1242 ports, tolerance 3 ps`
-  (largest difference -2.36 ps at SS and -1.87 ps at FF, `phy_tx_data[190]`, as in 1.0.1);
-  these views are committed under `views_eco1/` (`make eco1-update-views`). Not run on it:
-  the four-state run, latency, abstract check, hand-off, clock table and the sign-off command
-- the sign-off command on trial 2's block in a scratch folder (no GDS, no views): `frozen`,
-  `equiv` against the synthesis of the patched copy, `crossings`, `rtl`, `gatesim` 24 of
-  24, `mutants`, `sdc` and 17 more passed; `parasitics` and `routing` failed on the 35
-  unrouted new nets and `slack` on the hold miss, all three mended in trials 3 and 4.
+  the end gate at setup +3.3 ps (SS) and hold +5.2 ps (FF), flow extraction (run 16);
+- the sign-off command on trial 4's block with `--record` (run 17): frozen 6 of 6 (ports,
+  pins, pin order, outline, placement and clock tree unchanged), 36 cells added of at most
+  41, 114 nets rerouted of at most 171, nothing removed, resized or moved; equivalence with
+  the synthesis of the patched copy and with the patched RTL; setup +3.3 ps at SS, hold
+  +3.8 ps at FF; core port skew 40.0 of 45.45 ps, as in 1.0.1; DRC 0 over 258 rules, LVS 0
+  shorts and 0 opens; the committed views under `views_eco1/` equal the rebuilt ones;
+- every own check on that block (run 17): scan shift through all 16 chains, the four-state
+  run and the latency check on the patched RTL and both netlists, the SLVT and grid
+  shares, the GDS layers, pin order, utilization, the views (largest difference -2.36 ps),
+  the abstract, the hand-off with the constraints read back (0 lines differ) and the clock
+  table; and the end gate of the ECO stage on it (below);
+- the two release faults of `sse_eco1` with `release = false` in a scratch copy of the
+  configuration: the C2 fix reverted is caught by `bench` (`reset_link`), the clear cut out
+  of the ECO netlist by `equiv` (20 registers differ).
 
 ![ECO block of trial 4: the 36 new cells marked in red](runs/eco1_floorplan.png)
 
 The picture is drawn by `make eco1-picture` (`scripts/floorplan_picture.py --mark
 'eco1_*'`) from the final database of trial 4's block.
 
-Open for release 1.1: the whole sign-off run of `sse_eco1` on trial 4's block (port skew
-above all), the own checks not yet run on it and its hand-off, the rows of `sse_eco1` in
-`runs/signoff.csv`, the release faults, and the release run of both configurations from a
-fresh clone.
+The targets of the 1.1 block, as measured on trial 4's block (run 17, figures of the
+sign-off command and the own checks; the column 1.0.1 is run 15):
+
+| Target | Limit | 1.0.1 | 1.1 block | State |
+|---|---|---|---|---|
+| frozen start | ports, pins, pin order, outline, placement, clock tree kept | | 0 changes in each | met |
+| ECO size (goals, plan "Release 1.1 ECO") | cells added at most 41, nets rerouted at most 171, none removed, resized or moved | | 36, 114, 0, 0, 0 | met |
+| equivalence | ECO netlist equal to the patched copy's synthesis and RTL | | 11,224 and 11,304 of 11,224 and 11,304 registers | met |
+| bench, coverage, mutants | every run; 90%; mutant limits | 12 of 12 | 12 of 12 with the new cases; 938 of 938 lines, 416 of 416 branches; 30 of 30, 20 of 20 | met |
+| bench on the netlists (gatesim) | every run | 24 of 24 | 24 of 24 | met |
+| core_clk 909 ps, SS | setup >= 0 | +9.8 ps | +3.3 ps (`u_ring.word[33]` to `u_regs.ring_read_data[6]`) | met |
+| hold, SS and FF | >= 0 | +3.7 ps FF, +11.4 ps SS | +3.8 ps FF, +11.4 ps SS | met |
+| port skew | locked limits | core 40.0 of 45.5 ps, link 36.1 of 50 | core 40.0, link 36.0 | met |
+| slew, clock slew | 0.32 ns; 60 ps | 0.301 ns; 36.3 ps | 0.301 ns; 36.3 ps | met |
+| DRC and LVS | no violation | 0; 0 shorts, 0 opens | 0 over 258 rules; 0 shorts, 0 of 70,873 nets open | met |
+| static IR drop | at most 3% | 1.53%, 1.54% | 1.53%, 1.54% | met |
+| outline, utilization | die at most 31,745 um2; 48% starting | 31,744.74 um2; 55.04% final | the same outline; 55.05% final | met |
+| scan | 16 chains, shift through all | 3,208 bits | 3,208 bits through all 16 in the ECO netlist | met |
+| four-state run, latency | 0 unknown control outputs; fail flag within 8 cycles | met | 0 of 7; PASS on patched RTL and both netlists | met |
+| hand-off views | every port within 3 ps | -2.36 ps | -2.36 ps SS, -1.87 ps FF; committed in `views_eco1/`, equal to the rebuilt ones | met |
+| hand-off | files and a manifest of a clean tree | 18 files, clean | 18 files, read back with 0 lines differing; the manifest of run 17 names a dirty tree | open until the release run |
+| release faults | each own hazard caught | 6 of 6 | 2 of 2, with `release = false` in a scratch copy | open until the release run |
+| power | reported | 180.1 mW | 180.1 mW | reported |
+
+Open for release 1.1: the release run of both configurations from a fresh clone of the
+release commit, and `signoff run signoff/sse_eco1.toml --release` on its build; then the
+release declaration.
 
 ## Release 1.0.1
 
