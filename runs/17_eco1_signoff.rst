@@ -175,3 +175,30 @@ eco1-synth`` run by hand. The sign-off and the four-state and latency checks of 
 block now depend on both (0424f66). The same commit runs the release block's sign-off
 beside the ECO block's build once the release block is routed, and each block's sign-off
 beside its own checks, which shortens ``make signoff`` by about an hour.
+
+Rehearsal of ``make signoff`` with the release block prebuilt
+--------------------------------------------------------------
+
+To see the changed make rules work from a fresh clone before the release run ended, a
+second fresh clone of 0424f66 got a ``build/`` holding only copies of ``platform/`` and
+``sse/`` of the rebuilt release 1.0.1 block (the start above), and ran ``make -j3
+THREADS=4 signoff`` at nice 10 beside the release run, 09:55 to 12:12 (2 h 17 min), exit
+status 0. The release block's stages were all found up to date, so this ran the release
+block's sign-off and own checks, and the whole ECO block from the patched copy to its
+sign-off and own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS sse_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   eco: end setup 3.3 ps at SS, hold 5.2 ps at FF and 9.7 ps at SS, 0 slew and 0
+        capacitance violations, 0 router markers
+   eco: PASS
+   handoff_manifest: 18 files, commit 0424f66, tree clean      (both blocks)
+
+Every own check passed on both blocks (the same lines as above for the ECO block, and as
+in release 1.0.1 for the release block), and ``record`` compared both runs with
+``runs/signoff.csv``. ``lock`` had nothing to compare in that folder, since the
+specification's lock was not reachable from it. The ECO block's ``6_final.odb`` was equal
+byte for byte to that of trial 4's block above; its GDS differed in 906 bytes, every one of
+them in the date fields of the library and structure headers (151 such records).
