@@ -14,7 +14,9 @@ database of release 1.0.1. The result is signed off as its own configuration,
 ``sse_eco1``. The interface specification describes release 1.1 and names where release
 1.0.1 differs.
 
-Release 1.1 is not yet declared. It has no release commit and no release run. The ECO
+Release 1.1 is not yet declared. ``make signoff`` from a fresh clone of 0424f66 passed for
+both configurations with every own check (run record "Release run of 1.1"), and the
+``--release`` run of ``sse_eco1`` on that build has still to be made. The ECO
 block of the fourth trial passed the sign-off command whole and every own check (run
 record "Release 1.1: sign-off of the trial ECO block"); the README gives its targets
 against those of release 1.0.1.

@@ -49,13 +49,16 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
   block's build and sign-off, each with its own checks, and ends non-zero if anything
   fails.
 
-Release 1.1 is **not declared**. The ECO block of the fourth trial passed the sign-off
-command whole, `SIGNOFF PASS sse_eco1: 30 passed; not applicable: antenna, levels, faults,
-record`, and every own check (runs/17_eco1_signoff.rst), and its figures are recorded in
-`runs/signoff.csv` (0424f66). That block was built on a copy of the rebuilt release 1.0.1
-block, not by the release run, which is `make signoff` from a fresh clone of the release
-commit with an empty `build/`, followed by `signoff run signoff/sse_eco1.toml --release`.
-Neither has yet ended on this design, so release 1.1 has no release commit.
+Release 1.1 is **not declared**. `make -j3 THREADS=4 signoff` from a fresh clone of
+0424f66 with an empty `build/` ended with status 0 in 5 h 13 min: `SIGNOFF PASS sse: 30
+passed` and `SIGNOFF PASS sse_eco1: 31 passed; not applicable: antenna, levels, faults`,
+every own check passing on both blocks, both manifests naming 0424f66 and a clean tree,
+and every database of `sse` equal by SHA-256 to those of release 1.0.1 (runs/18_release_1_1.rst).
+The `--release` run of `sse_eco1` on that build is still to be made: started beside the
+ECO block's sign-off, it was killed by the out-of-memory killer after ten checks had
+passed, so it must run alone. The ECO block of the fourth trial had passed the sign-off
+command whole and every own check before (runs/17_eco1_signoff.rst), and its figures are
+recorded in `runs/signoff.csv` (0424f66).
 
 What has been run:
 
@@ -114,9 +117,8 @@ sign-off command and the own checks; the column 1.0.1 is run 15):
 | release faults | each own hazard caught | 6 of 6 | 2 of 2, with `release = false` in a scratch copy | open until the release run |
 | power | reported | 180.1 mW | 180.1 mW | reported |
 
-Open for release 1.1: the release run of both configurations from a fresh clone of the
-release commit, and `signoff run signoff/sse_eco1.toml --release` on its build; then the
-release declaration.
+Open for release 1.1: `signoff run signoff/sse_eco1.toml --release` on the build of the
+release run (alone, for memory), then the release declaration.
 
 ## Release 1.0.1
 
