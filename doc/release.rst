@@ -1,25 +1,184 @@
 Releases
 ========
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 of ``sse_top`` adds the ``LOG_CONTROL`` register, through which the tester
-empties the fail log within a session while the engine is idle. It also fixes the fault of
-releases 1.0 and 1.0.1 in which a ring reset during a stalled ``LOG_DATA`` read makes the
-block answer the next core request with the old read (known limits of release 1.0.1
-below). The RTL frozen at 00aad90 is not edited. Both changes are one patch applied to a
-copy of it, and they are made as one functional ECO, in which a script edits the routed
-database of release 1.0.1. The result is signed off as its own configuration,
-``sse_eco1``. The interface specification describes release 1.1 and names where release
-1.0.1 differs.
+Release 1.1 of ``sse_top`` is commit 0424f66. It adds the ``LOG_CONTROL`` register, through
+which the tester empties the fail log within a session while the engine is idle. It also
+fixes the fault of releases 1.0 and 1.0.1 in which a ring reset during a stalled
+``LOG_DATA`` read makes the block answer the next core request with the old read (known
+limits of release 1.0.1 below). The RTL frozen at 00aad90 is not edited. Both changes are
+one patch applied to a copy of it, and they are made as one functional ECO, in which a
+script edits the routed database of release 1.0.1. The result is signed off as its own
+configuration, ``sse_eco1``. The interface specification describes release 1.1 and names
+where release 1.0.1 differs.
 
-Release 1.1 is not yet declared. ``make signoff`` from a fresh clone of 0424f66 passed for
-both configurations with every own check (run record "Release run of 1.1"), and the
-``--release`` run of ``sse_eco1`` on that build has still to be made. The ECO
-block of the fourth trial passed the sign-off command whole and every own check (run
-record "Release 1.1: sign-off of the trial ECO block"); the README gives its targets
-against those of release 1.0.1.
+The run record "Release run of 1.1" (``runs/18_release_1_1.rst``) signs it off: ``make
+-j3 THREADS=4 signoff`` from a fresh clone of 0424f66 with an empty ``build/``, without
+``--record``, then ``signoff run signoff/sse_eco1.toml --release`` on that build, alone.
+Every figure below comes from that run or, where its row says so, from the first whole
+sign-off of the ECO block (run record "Release 1.1: sign-off of the trial ECO block"),
+whose final database the release run rebuilt byte for byte.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   make signoff:          SIGNOFF PASS sse: 30 passed; not applicable: frozen, antenna, levels, faults
+                          SIGNOFF PASS sse_eco1: 31 passed; not applicable: antenna, levels, faults
+   signoff run --release: SIGNOFF PASS sse_eco1: 32 passed; not applicable: antenna, levels
+
+The first command rebuilt the block of release 1.0.1 with every stage database and the
+final netlist equal by SHA-256 to those of its release run, so ``sse`` keeps its verdict
+and figures. ``record`` compared the figures of each configuration with
+``runs/signoff.csv``, where those of ``sse_eco1`` were committed from the first whole
+sign-off of the ECO block. Both hand-off manifests read ``18 files, commit 0424f66, tree
+clean``.
+
+The release run plants the ECO's own faults in copies of the project and its build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Caught by
+   * - ``eco1_clear_left_out``
+     - the ``LOG_CONTROL`` clear cut out of the ECO block's netlist
+       (``tests/faults/eco1_clear_left_out.tcl`` on a copy of its final database)
+     - ``equiv``: 20 of 11,224 registers differ (``u_compare.u_log.log_count[0]`` and 19 more)
+   * - ``eco1_read_not_dropped``
+     - the C2 fix reverted in the patched copy (``tests/faults/eco1_read_not_dropped.patch``)
+     - ``bench``: ``reset_link`` fails, ``RETURN_TILE reads 00000000 after a ring reset that met a waiting LOG_DATA read, 43 was written``
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of the release commit, with the tools of the README:
+
+.. code-block:: text
+
+   make -j3 THREADS=4 signoff
+   signoff run signoff/sse_eco1.toml --release
+
+The first command builds the block of release 1.0.1 to its routed database, then signs it
+off beside the ECO block's build (``build/sse_eco1``) and sign-off, runs every own check on
+both blocks, and exits 0 only if all pass. It took 5 h 13 min at 4 threads, with 8 for
+detailed routing and for the routing of both ECOs. The second command must run alone after
+the first has ended: started beside the first command's sign-off of the ECO block, it was
+killed for memory (48 GB, no swap). The stages repeat exactly at these thread counts; the
+run record lists the SHA-256 of the databases.
+
+Hand-off contents
+~~~~~~~~~~~~~~~~~
+
+``build/handoff_eco1/`` holds the same 18 files as the hand-off of release 1.0.1 (table
+below), written from the ECO block's final database. The abstract and the eight timing
+models are committed under ``views_eco1/``; the sign-off's ``rebuilt`` item of
+``sse_eco1`` compares them with the rebuilt ones, and ``views/`` keeps those of release
+1.0.1. The integration notes, "Release 1.1", give what changes for the chip: the register,
+the fault fixed, and the ports whose models moved against release 1.0.1's views.
+
+Figures
+~~~~~~~
+
+The figures of release 1.0.1 stand unless a row here changes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0.1
+     - Release 1.1
+   * - frozen start (ports, pins, pin order, outline, placement, clock tree)
+     - unchanged
+     - no ECO
+     - 0 changes in each (``frozen``, 6 of 6)
+   * - ECO size
+     - at most 41 cells added and 171 nets rerouted; none removed, resized or moved
+     - no ECO
+     - 36 cells added, 114 nets rerouted, 0 removed, resized or moved
+   * - equivalence
+     - every register
+     - equal to RTL
+     - 11,224 of 11,224 against the patched copy's synthesis, 11,304 of 11,304 against
+       the patched RTL
+   * - bench, coverage, mutants (patched copy)
+     - every run; 90%; mutant limits
+     - 12 runs; 934 of 934 lines, 413 of 413 branches
+     - 12 runs with the new cases; 938 of 938 lines, 416 of 416 branches; 30 of 30 and 20
+       of 20 mutants
+   * - setup, core_clk at SS
+     - >= 0
+     - +9.8 ps
+     - +3.3 ps (``u_ring.word[33]`` to ``u_regs.ring_read_data[6]``)
+   * - hold at FF, at SS
+     - >= 0
+     - +3.7 ps, +11.4 ps
+     - +3.8 ps, +11.4 ps
+   * - port skew at SS, core_clk and link_clk
+     - 45.45 ps and 50 ps
+     - 40.0 ps and 36.1 ps
+     - 40.0 ps and 36.0 ps
+   * - synthesized cells, cell area, wire length
+     - reported
+     - 59,819; 9,786.1 um2; 605,500 um
+     - 60,135; 9,789.3 um2; 606,672 um
+   * - final utilization
+     - 48% starting, within 1%
+     - 55.04%
+     - 55.05%
+   * - LVS nets
+     - 0 open
+     - 0 of 70,837
+     - 0 of 70,873
+   * - excepted endpoints (same 13 exceptions)
+     - reported
+     - 4,398
+     - 4,478
+   * - hand-off constraints read back
+     - 0 lines differ
+     - 2,870 (func), 2,900 (shift)
+     - 2,869 (func), 2,900 (shift)
+   * - timing views against the routed block
+     - 3 ps
+     - -2.36 ps (SS), -1.87 ps (FF)
+     - -2.36 ps (SS), -1.87 ps (FF)
+   * - ECO end gate
+     - setup and hold met, 0 markers
+     - setup +9.8 ps, hold +5.2 ps (FF)
+     - setup +3.3 ps, hold +5.2 ps (FF), 0 markers; its hold reason seen failing alone
+       (-24.8 ps with the hold uncertainty raised by 30 ps)
+   * - release faults
+     - each caught
+     - 6 of 6
+     - 2 of 2 caught
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.0.1 (below) stand, but for the ring reset fault, which
+release 1.1 fixes. These are added:
+
+- Setup at SS has 3.3 ps of margin, against 9.8 ps in release 1.0.1, on a register read
+  in the ring's request word that the ``LOG_CONTROL`` decode now also loads.
+- The ECO's global-route step judges the margins of paths through new cells and through
+  cells whose nets had pins moved. A path that is otherwise unchanged but whose driver
+  gained loads is judged only after detailed routing, by the end gate.
+- The guide and wire checks inside the ECO steps have been seen failing only when run
+  alone on a database of an earlier trial.
+- Equivalence of the ECO netlist with the patched copy's synthesis rests on the patch
+  keeping the synthesis's memory widening and its choice of register copies (the ECO
+  follows one slice's copy by moving 31 gate inputs).
+- The same 13 timing exceptions cover 80 more endpoints than in release 1.0.1; those
+  endpoints were not read one by one.
+- A second mutant draw on an earlier version of the patch left 8 mutants surviving, all in
+  logic that release 1.1 does not change; no test has been written for them.
+- The SPEF and GDS of the rebuilt release 1.0.1 block differ by SHA-256 from those of its
+  release run while every database is equal; they were not compared further.
 
 Release 1.0.1
 -------------
@@ -224,7 +383,7 @@ Known limits
   and judged only by ``make signoff``.
 - The placement check of the release commit judges a macro's orientation only against a
   turn, and neither its tracks nor its keep-out; main after the release judges all three
-  (README, "Since release 1.0.1").
+  (README, "Between release 1.0.1 and 1.1"; part of release 1.1).
 - A ring reset while a ``LOG_DATA`` read waits for a cycle without a record write leaves
   the read pending in the core domain. The first core request after the reset is answered
   by that old read and is not carried out. The fault shows when a ``LOG_DATA`` read is

@@ -156,8 +156,8 @@ net as partially annotated and reads:
    top_hold_compare: PASS
 
 The models and the late model alone read as in run 14. This is ``make top-hold-example``
-of 35eaac3 on a copy of this build (after the release commit; README, "Since release
-1.0.1"). The example now writes that SPEF itself, fails if either net stays partially
+of 35eaac3 on a copy of this build (after the release commit; README, "Between release
+1.0.1 and 1.1"). The example now writes that SPEF itself, fails if either net stays partially
 annotated, and ``scripts/top_hold_compare.py`` fails when the models lie more than the
 views' 3 ps from the flat reading. Each was seen failing on a bad input on this build: the
 example with the top SPEF left out (``link_clk is on a partially annotated net``, exit 1),

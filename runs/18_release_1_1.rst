@@ -6,7 +6,8 @@ Release run of 1.1
 routing and for the ECO of release 1.1), 09:55 to 15:08 UTC (5 h 13 min), and ended with status
 0. ``signoff run signoff/sse_eco1.toml --release`` was started on that build with a folder
 of its own at 14:30, beside the sign-off and own checks of the ECO block in the first
-command, and did not end (below). The
+command, and was killed for memory; run again alone on the same build the same day, 15:30
+to 16:04, it passed (below). The
 commit holds the frozen RTL 00aad90, the release 1.0.1 block's scripts unchanged, and the
 release 1.1 patches, ECO scripts and configuration ``sse_eco1`` with the figures recorded
 from trial 4's block (run record "Release 1.1: sign-off of the trial ECO block").
@@ -103,4 +104,50 @@ killed by the kernel's out-of-memory killer at 14:39 (exit status 137, a Python 
 ``design``, ``placement``, ``size``, ``bench``, ``structure``, ``grid``, ``coverage`` and
 ``equiv`` had passed. Two sign-off runs of this block and its own checks do not fit in
 memory side by side: the release run is to be made alone on this build, after the first
-command has ended. It has not been made, so release 1.1 is not declared.
+command has ended. It was made alone after the first command had ended (next section).
+
+Release run of ``sse_eco1``
+---------------------------
+
+``signoff run signoff/sse_eco1.toml --release`` on the same build, in the same clone, with
+a folder of its own and nothing else running, 15:30 to 16:04 UTC (34 min), exit status 0:
+
+.. code-block:: text
+
+   signoff 1.6d: sse_eco1 (block, asap7)
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   figures: synth_cells=60135 cell_area_um2=9789.3 wire_length_um=6.0667e+05 power_mw=180.1
+            setup_slack_ns=0.003251 hold_slack_ns=0.003761 timed_endpoints=49425
+            excepted_endpoints=4478
+   SIGNOFF PASS sse_eco1: 32 passed; not applicable: antenna, levels
+
+(32 checks passed; the lines above are those named in the run records of the ECO, the
+others are design, placement, size, grid, structure, macros, crossings, parasitics,
+electrical, corners, power, routing, ir, exceptions, clocks, constrained and sdc.) The
+report reads ``release: true`` and names no check not run. The faults:
+
+.. code-block:: text
+
+   eco1_read_not_dropped  caught by bench:run/test=reset_link: BENCH FAIL: 1 errors, after:
+                          ERROR 11547700 ns: RETURN_TILE reads 00000000 after a ring reset
+                          that met a waiting LOG_DATA read, 43 was written
+   eco1_clear_left_out    caught by equiv:registers: 20 of 11224 registers' next states
+                          differ from the synthesised netlist: u_compare.u_log.log_count[0],
+                          ... and 15 more
+
+The figures equal those of the first command's sign-off of the ECO block and those
+recorded in ``runs/signoff.csv``. With this run, release 1.1 is declared on 0424f66.

@@ -204,7 +204,7 @@ Runs
      - 9,789
    * - :doc:`18_release_1_1`
      - 0424f66
-     - release run of 1.1: ``make signoff`` from a fresh clone, exit 0, SIGNOFF PASS sse (30) and sse_eco1 (31), every own check; sse databases equal to 1.0.1's; ``--release`` killed by the out-of-memory killer beside the ECO sign-off, not yet made
+     - release run of 1.1: ``make signoff`` from a fresh clone, exit 0, SIGNOFF PASS sse (30) and sse_eco1 (31), every own check; sse databases equal to 1.0.1's; ``--release`` killed for memory beside the ECO sign-off, then run alone: SIGNOFF PASS sse_eco1 (32, faults 2 of 2); release 1.1 declared
      - +3.3 ps (ECO block), +9.8 ps (sse)
      - 0
      - +3.8 ps (ECO block), +3.7 ps (sse)

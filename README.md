@@ -15,19 +15,25 @@ The picture is drawn by `make picture-floorplan` (`scripts/floorplan_picture.py`
 `6_final.odb` of the release run of 61b7dac (runs/15_release_1_0_1.rst), it came out the
 same file byte for byte.
 
-Release 1.0.1 of the block, commit 61b7dac with the RTL frozen at 00aad90, is **signed
-off**. By the project's rule the block is signed off only when one `make signoff` from a
-clean checkout gives SIGNOFF PASS and every own script passes. The release run, `make -j3
-THREADS=4 signoff` (without `--record`) from a fresh clone of 61b7dac with an empty
-`build/`, built the block to a routed GDS with no router marker, gave `SIGNOFF PASS sse: 30
-passed; not applicable: frozen, antenna, levels, faults` in both modes and at every corner,
-the outline goal included, with `record` comparing every figure with the committed
-`runs/signoff.csv`, ran every own script to a pass and ended with status 0; `signoff run
-signoff/sse.toml --release` on that build then gave `SIGNOFF PASS sse: 31 passed; not applicable: frozen, antenna, levels`
-(runs/15_release_1_0_1.rst). `signoff/pending` holds no row. The sign-off command reads one
-list of open items only, so `tb/pending` is not kept.
+Release 1.1 of the block, commit 0424f66, is **signed off**. It is a functional ECO on
+the routed block of release 1.0.1 (RTL frozen at 00aad90, changed only by the patches
+under `eco/`), signed off as the configuration `sse_eco1`. By the project's rule a block is
+signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS and every
+own script passes. The release run of 1.1, `make -j3 THREADS=4 signoff` (without
+`--record`) from a fresh clone of 0424f66 with an empty `build/`, rebuilt the block of
+release 1.0.1 with every database equal by SHA-256 to that of its release run, built the
+ECO block from it, gave `SIGNOFF PASS sse: 30 passed` and `SIGNOFF PASS sse_eco1: 31
+passed`, ran every own script to a pass on both blocks and ended with status 0; `signoff
+run signoff/sse_eco1.toml --release` on that build, run alone, then gave `SIGNOFF PASS sse_eco1: 32 passed; not applicable: antenna, levels`
+(runs/18_release_1_1.rst). `signoff/pending` holds no row. The sign-off
+command reads one list of open items only, so `tb/pending` is not kept.
 
-## Release 1.1 (in preparation)
+Release 1.0.1 of the block, commit 61b7dac, stays signed off as it was: its release run
+gave `SIGNOFF PASS sse: 30 passed` from `make signoff` and `SIGNOFF PASS sse: 31 passed;
+not applicable: frozen, antenna, levels` from `signoff run signoff/sse.toml --release`
+(runs/15_release_1_0_1.rst).
+
+## Release 1.1
 
 Release 1.1 adds the `LOG_CONTROL` register (0x026), through which the tester empties the
 fail log within a session while the engine is idle, and fixes the fault of releases 1.0 and
@@ -49,18 +55,49 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
   block's build and sign-off, each with its own checks, and ends non-zero if anything
   fails.
 
-Release 1.1 is **not declared**. `make -j3 THREADS=4 signoff` from a fresh clone of
-0424f66 with an empty `build/` ended with status 0 in 5 h 13 min: `SIGNOFF PASS sse: 30
-passed` and `SIGNOFF PASS sse_eco1: 31 passed; not applicable: antenna, levels, faults`,
-every own check passing on both blocks, both manifests naming 0424f66 and a clean tree,
-and every database of `sse` equal by SHA-256 to those of release 1.0.1 (runs/18_release_1_1.rst).
-The `--release` run of `sse_eco1` on that build is still to be made: started beside the
-ECO block's sign-off, it was killed by the out-of-memory killer after ten checks had
-passed, so it must run alone. The ECO block of the fourth trial had passed the sign-off
-command whole and every own check before (runs/17_eco1_signoff.rst), and its figures are
-recorded in `runs/signoff.csv` (0424f66).
+- Release commit: 0424f66 (RTL 00aad90 with the patches under `eco/`). Its record is
+  runs/18_release_1_1.rst; the trial ECOs are run 16 and the first whole sign-off of the
+  ECO block is run 17. Hand-off, figures and known limits are in doc/release.rst.
+- Sign-off: `make -j3 THREADS=4 signoff` from a fresh clone of 0424f66 with an empty
+  `build/`, 09:55 to 15:08 (5 h 13 min), exit status 0:
 
-What has been run:
+  ```
+  SIGNOFF PASS sse: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS sse_eco1: 31 passed; not applicable: antenna, levels, faults
+  eco: PASS   (end gate of the ECO: setup 3.3 ps SS, hold 5.2 ps FF, 0 router markers)
+  handoff_manifest: 18 files, commit 0424f66, tree clean   (both blocks)
+  ```
+
+  with every own script passing on both blocks, every database of `sse` (placement to
+  final, and the final netlist) equal by SHA-256 to those of release 1.0.1, and the ECO
+  block's final database equal byte for byte to that of trial 4 (run 17). Then `signoff
+  run signoff/sse_eco1.toml --release` on that build, alone, 15:30 to 16:04 UTC (34 min):
+
+  ```
+  SIGNOFF PASS sse_eco1: 32 passed; not applicable: antenna, levels
+  ```
+
+  The release run planted the ECO's two faults, the clear cut out of the ECO netlist and
+  the C2 fix reverted in the patched copy, and each was caught (`equiv`: 20 of 11,224 registers differ; `bench`: `reset_link` fails).
+- Closed: every target of the table below; the ECO block keeps the outline, pins, pin
+  order, placed cells and clock tree of release 1.0.1 (`frozen`, 6 of 6), within the ECO
+  size goals; the committed views of the ECO block in `views_eco1/` equal the rebuilt ones;
+  the hand-off manifest names the release commit and a clean tree.
+- Open: nothing in `signoff/pending`. The known limits are listed in doc/release.rst:
+  those of release 1.0.1, which stand, and the ECO's own (setup margin +3.3 ps at SS
+  against 1.0.1's +9.8 ps; the ECO's global-route margin check judges only paths through
+  new cells and moved pins; equivalence rests on the patch keeping the synthesis's naming;
+  the 80 more excepted endpoints not read one by one; eight mutants of a second draw
+  surviving in logic that 1.1 does not change).
+- Rebuild: from a clone of 0424f66, `make -j3 THREADS=4 signoff`, and when it has ended,
+  `signoff run signoff/sse_eco1.toml --release` alone (two sign-off runs of this block side
+  by side with the own checks exceed the machine's 48 GB). The stages repeat exactly at
+  these thread counts.
+- Views and hand-off: `build/sse_eco1/views/` and `build/handoff_eco1/` (18 files with
+  their manifest); committed copies of the abstract and the eight timing models in
+  `views_eco1/`. The views of release 1.0.1 in `views/` are unchanged.
+
+What was run before the release run:
 
 - the patched testbench on the frozen RTL: `reset_link` fails with `RETURN_TILE reads
   00000000 after a ring reset that met a waiting LOG_DATA read, 43 was written` (the fault
@@ -94,7 +131,9 @@ The picture is drawn by `make eco1-picture` (`scripts/floorplan_picture.py --mar
 'eco1_*'`) from the final database of trial 4's block.
 
 The targets of the 1.1 block, as measured on trial 4's block (run 17, figures of the
-sign-off command and the own checks; the column 1.0.1 is run 15):
+sign-off command and the own checks; the column 1.0.1 is run 15). The release run (run 18)
+built an ECO database equal byte for byte to that block, and its recorded figures and own
+checks came out equal; its hand-off and faults rows are the release run's:
 
 | Target | Limit | 1.0.1 | 1.1 block | State |
 |---|---|---|---|---|
@@ -113,12 +152,9 @@ sign-off command and the own checks; the column 1.0.1 is run 15):
 | scan | 16 chains, shift through all | 3,208 bits | 3,208 bits through all 16 in the ECO netlist | met |
 | four-state run, latency | 0 unknown control outputs; fail flag within 8 cycles | met | 0 of 7; PASS on patched RTL and both netlists | met |
 | hand-off views | every port within 3 ps | -2.36 ps | -2.36 ps SS, -1.87 ps FF; committed in `views_eco1/`, equal to the rebuilt ones | met |
-| hand-off | files and a manifest of a clean tree | 18 files, clean | 18 files, read back with 0 lines differing; the manifest of run 17 names a dirty tree | open until the release run |
-| release faults | each own hazard caught | 6 of 6 | 2 of 2, with `release = false` in a scratch copy | open until the release run |
+| hand-off | files and a manifest of a clean tree | 18 files, clean | 18 files, constraints read back with 0 of 2,869 (func) and 0 of 2,900 (shift) lines differing; manifest of commit 0424f66, tree clean (run 18) | met |
+| release faults | each own hazard caught | 6 of 6 | 2 of 2 caught in the release run (`equiv`, 20 registers differ; `bench`, `reset_link`), run 18 | met |
 | power | reported | 180.1 mW | 180.1 mW | reported |
-
-Open for release 1.1: `signoff run signoff/sse_eco1.toml --release` on the build of the
-release run (alone, for memory), then the release declaration.
 
 ## Release 1.0.1
 
@@ -184,10 +220,10 @@ release run (alone, for memory), then the release declaration.
   committed copies of the abstract and the eight models in `views/`, each naming
   `flow/views.tcl` as its generator (`make update-views` copies them from a build).
 
-## Since release 1.0.1
+## Between release 1.0.1 and 1.1
 
-These changes landed on main after the release commit and are not part of release 1.0.1.
-They change no RTL, no flow stage and no view of the release block.
+These changes landed on main after the release commit of 1.0.1 and are part of release
+1.1's commit. They change no RTL, no flow stage and no view of the release block.
 
 - The placement check (ea46028) also judges every macro's signal pins on the routing
   tracks of their layer, the rows out of the 1.08 um keep-out around each macro, each
@@ -207,7 +243,7 @@ They change no RTL, no flow stage and no view of the release block.
   stage's database, and the gate then fails with `eco: fails on hold -24.8 ps` and no other
   reason (setup +9.8 ps, 0 slew and capacitance violations, 0 markers, no long port wire),
   on the release build of run 15. It is part of `make check-own-bad`.
-- The work towards release 1.1 (next section): `eco/`, `flow/eco1*.tcl`,
+- The work of release 1.1 (section above): `eco/`, `flow/eco1*.tcl`,
   `signoff/sse_eco1.toml` and its locked limits, `design_eco1.json`, and the ECO block's
   own make rules (`eco/eco1.mk`). The block of release 1.0.1 rebuilds from the same
   stage scripts as before.
@@ -272,7 +308,10 @@ records give the change and its reason.
 Figures marked 15 come from `runs/15_release_1_0_1.rst`: `make -j3 THREADS=4 signoff`
 from a fresh clone of 61b7dac (RTL 00aad90) with an empty `build/`, which ran the sign-off
 command and then the own checks, and `signoff run signoff/sse.toml --release` on the same
-build. Every figure that release 1.0 (run 13) also measured came out the same.
+build. Every figure that release 1.0 (run 13) also measured came out the same. These are
+the targets of the release block `sse`; the release run of 1.1 (run 18, 0424f66) rebuilt it
+with every database equal and the same recorded figures, and the table of the 1.1 block is
+in the section "Release 1.1".
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -358,7 +397,8 @@ compare latency on RTL and netlists, the SLVT share, the M6 and M7 grid share, t
 layers, pin order, utilization and the views. `make signoff SIGNOFF_FLAGS=--record`
 also writes the run's figures to `runs/signoff.csv`. From an empty `build/` it takes
 about three and a half hours at 4 threads (8 for detailed routing and for the ECO stage's
-routing); the release run, with `-j3`, took 4 h 5 min. Other targets: `make model` runs the two
+routing) for the release block; the release run of 1.0 took 4 h 5 min with `-j3`, and that
+of 1.1, which also builds and signs off the ECO block, 5 h 13 min. Other targets: `make model` runs the two
 Murphi models (outside CI), `make check-own-bad` shows every own check failing on its bad
 input and `make synth-tags16` counts cells at 16 tags. The ECO stage (`make eco`,
 `flow/eco.tcl`, with the parasitics from `flow/eco_extract.tcl`) is part of the chain:
@@ -391,7 +431,7 @@ module (`$PYTHON_EXE`), the ORFS ASAP7 platform (`$FLOW_HOME`), GNU make, GNU pa
 - `doc/plan.rst`: the structure, sizes, cell count by unit, clocking, floorplan and power grid.
 - `doc/interface.rst`: ports, packets, flits, registers and every rule seen at the ports.
 - `doc/integration.rst`: what the tiles, the fabric and the tester must do, and the hand-off: views, placement, power, clocks, resets and scan.
-- `doc/release.rst`: releases 1.0.1 and 1.0: the hand-off contents, the figures with their run, and the known limits.
+- `doc/release.rst`: releases 1.1, 1.0.1 and 1.0: the hand-off contents, the figures with their run, and the known limits.
 - `doc/design_review.rst`: the faults found in the plan, with their fixes and tests.
 - `doc/models.rst`: the protocol and head-check models.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
