@@ -2651,6 +2651,37 @@ module sse_tb;
     check_registers("after the full return FIFO");
   endtask
 
+  // ready outputs after a reset release
+  // With the port released away from an edge the synchronizer output rises at the second edge,
+  // so the registers behind it leave their reset values at the third and the ready outputs are
+  // first seen high at the fourth.
+  int core_release_edges = 0;
+  int ring_release_edges = 0;
+  bit ring_release_plain = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (started && !ending && checks_on && core_rst_n && !test_mode) begin
+      if (core_release_edges < 3 && fab_rx_accept !== 1'b0) begin
+        fail($sformatf("fab_rx_accept high on core edge %0d after the release of core_rst_n", core_release_edges + 1));
+      end
+      if (core_release_edges == 3 && fab_rx_accept !== 1'b1) fail("fab_rx_accept low on core edge 4 after the release of core_rst_n");
+    end
+    if (core_rst_n) core_release_edges++;
+    else core_release_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_release_plain = !test_mode;
+    if (started && !ending && checks_on && ring_rst_n && ring_release_plain && !test_mode) begin
+      if (ring_release_edges < 3 && ring_in_ready !== 1'b0) begin
+        fail($sformatf("ring_in_ready high on ring edge %0d after the release of ring_rst_n", ring_release_edges + 1));
+      end
+      if (ring_release_edges == 3 && ring_in_ready !== 1'b1) fail("ring_in_ready low on ring edge 4 after the release of ring_rst_n");
+    end
+    if (ring_rst_n) ring_release_edges++;
+    else ring_release_edges = 0;
+  end
+
   // LOG_DATA reads, eight at a time on the ring, while every compared beat fails and writes a
   // record, so that the reads meet writes
   task automatic case_log_busy();
