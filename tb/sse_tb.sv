@@ -1436,6 +1436,7 @@ module sse_tb;
     ring_out_percent = 60;
     power_up();
     ring_cases();
+    ring_pass_cases();
     configure(2, 1024, 5, 1'b1);
 
     rx_packets.push_back(stray_beats(3));
@@ -2681,6 +2682,28 @@ module sse_tb;
     if (ring_rst_n) ring_release_edges++;
     else ring_release_edges = 0;
   end
+
+  // words that are not requests to this node pass unchanged, also with the scratch address
+  task automatic ring_pass_cases();
+    int ids[$];
+    bit lost;
+    logic [31:0] kept;
+    kept = {$urandom} | 32'h1;
+    reg_write(REG_RING_SCRATCH, kept);
+    for (int b = 0; b < 6; b++) begin
+      ids.push_back(ring_post(ring_word(RING_WRITE, 1 << b, REG_RING_SCRATCH, ~kept)));
+      ids.push_back(ring_post(ring_word(RING_READ, 1 << b, REG_ID, {$urandom})));
+      ids.push_back(ring_post(ring_word(RING_READ, 1 << b, REG_RING_SCRATCH, {$urandom})));
+    end
+    ids.push_back(ring_post(ring_word(RING_WRITE_RESPONSE, 0, REG_RING_SCRATCH, ~kept)));
+    ids.push_back(ring_post(ring_word(RING_READ_RESPONSE, 0, REG_RING_SCRATCH, ~kept)));
+    ids.push_back(ring_post(ring_word(RING_WRITE_RESPONSE, 9, REG_RING_SCRATCH, {$urandom})));
+    foreach (ids[i]) begin
+      ring_wait(ids[i], lost);
+      ring_result.delete(ids[i]);
+    end
+    reg_expect(REG_RING_SCRATCH, kept, "RING_SCRATCH after words for other nodes and responses");
+  endtask
 
   // LOG_DATA reads, eight at a time on the ring, while every compared beat fails and writes a
   // record, so that the reads meet writes
