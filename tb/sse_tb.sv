@@ -1907,6 +1907,7 @@ module sse_tb;
     case_f2();
     case_same_cycle();
     case_same_cycle_sweep();
+    case_rx_disabled();
   endtask
 
   task automatic run_mix();
@@ -2703,6 +2704,49 @@ module sse_tb;
       ring_result.delete(ids[i]);
     end
     reg_expect(REG_RING_SCRATCH, kept, "RING_SCRATCH after words for other nodes and responses");
+  endtask
+
+  // Every beat of all 32 outstanding tags arrives once while the session is disabled and is
+  // dropped. Once the session runs again the head must wait for the tiles' own beats.
+  task automatic case_rx_disabled();
+    mask_t mask;
+    int tile_of[TAGS];
+    int driven;
+    response item;
+    plain_fabric(40);
+    fresh_session(2, 0, 0, 1'b0);
+    mask = random_mask(TAGS);
+    for (int t = 0; t < TILES; t++) if (mask[t]) fab.tiles[t].extra_delay = 800;
+    send_pattern(mask, 60);
+    wait_until_unloads(TAGS, 2000);
+    foreach (sent_vc[i]) if (sent_vc[i] == 1) tile_of[sent_flit[i][230:226]] = sent_flit[i][7:0];
+
+    // the credit returns of the UNLOADs come back before the session stops
+    wait_core(10);
+    while (fab.credits.size() != 0) @(posedge core_clk);
+    wait_core(4);
+    reg_write(REG_CONTROL, 32'h0);
+    for (int tag = 0; tag < TAGS; tag++) begin
+      for (int b = 0; b < 4; b++) begin
+        item = new();
+        item.tag = tag;
+        item.beat = b;
+        item.source = tile_of[tag];
+        item.data = random_beat();
+        rx_inject.push_back(item);
+      end
+    end
+    while (rx_inject.size() != 0) @(posedge core_clk);
+    wait_core(4);
+    reg_write(REG_CONTROL, 32'h1);
+    driven = 0;
+    foreach (beats_driven[i]) driven += beats_driven[i];
+    if (driven != 4 * TAGS) fail("disabled session case: the tiles answered before the session ran again");
+    wait_idle(100, 5000);
+    reg_expect(REG_COUNT_BASE + CNT_RX_DROP, 32'(4 * TAGS), "COUNT_RX_DROP after beats in a disabled session");
+    reg_expect(REG_COUNT_BASE + CNT_COMPARED, 32'(4 * TAGS), "COUNT_COMPARED after beats in a disabled session");
+    check_registers("after beats in a disabled session");
+    check_log();
   endtask
 
   // LOG_DATA reads, eight at a time on the ring, while every compared beat fails and writes a
