@@ -1759,6 +1759,7 @@ module sse_tb;
     check_log();
     case_return_cut();
     case_return_full();
+    case_return_full_aligned();
   endtask
 
   task automatic run_log();
@@ -2747,6 +2748,41 @@ module sse_tb;
     reg_expect(REG_COUNT_BASE + CNT_COMPARED, 32'(4 * TAGS), "COUNT_COMPARED after beats in a disabled session");
     check_registers("after beats in a disabled session");
     check_log();
+  endtask
+
+  // The tester takes the three beats of a cut response and three more, so that with the two beats
+  // in the output registers the read pointer of the return FIFO stands on a multiple of four.
+  // Seventeen UNLOADs of the selected tile then leave one entry free.
+  task automatic case_return_full_aligned();
+    int cut;
+    int selected;
+    int start;
+    int tags[$];
+    int cycles[$];
+    cut = 12;
+    selected = 70;
+    plain_fabric(40);
+    tx_low_cycles = 0;
+    tx_ready_percent = 100;
+    fresh_session(2, 300, cut, 1'b1);
+    fab.tiles[cut].answers_left = 0;
+    fab.tiles[cut].partial_beats = 3;
+    model.doom(cut, KIND_HEAD_TIMEOUT);
+    start = tx_transfers;
+    send_pattern(mask_of('{cut}), 60);
+    wait_idle(100, 5000);
+    if (tx_transfers != start + 3) fail($sformatf("aligned return full: %0d beats of the cut response on phy_tx, 3 expected", tx_transfers - start));
+    reg_write(REG_RETURN_TILE, 32'(selected));
+    tx_transfer_limit = tx_transfers + 3;
+    for (int i = 0; i < 19; i++) send_pattern(mask_of('{selected}), 60);
+    while (rx_busy() || core_cycle - last_flit_cycle < 400) @(posedge core_clk);
+    if (unloads_to(selected, tags, cycles) != 17) begin
+      fail($sformatf("aligned return full: %0d UNLOADs to the selected tile with the tester stalled, 17 expected", tags.size()));
+    end
+    tx_transfer_limit = -1;
+    wait_idle(100, 10000);
+    expect_fences('{cut}, "after the full return FIFO on an aligned read pointer");
+    check_registers("after the full return FIFO on an aligned read pointer");
   endtask
 
   // LOG_DATA reads, eight at a time on the ring, while every compared beat fails and writes a
