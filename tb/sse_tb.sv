@@ -1622,6 +1622,8 @@ module sse_tb;
     check_log();
     case_dead_before_fence();
     case_fence_after_unload();
+    case_fence_unload_sweep();
+    case_dead_all();
   endtask
 
   task automatic run_misroute();
@@ -2783,6 +2785,85 @@ module sse_tb;
     wait_idle(100, 10000);
     expect_fences('{cut}, "after the full return FIFO on an aligned read pointer");
     check_registers("after the full return FIFO on an aligned read pointer");
+  endtask
+
+  // every tile dead in one pattern, so that each one is fenced by its own head timeout
+  task automatic case_dead_all();
+    mask_t all_tiles;
+    int list[$];
+    int samples[$];
+    plain_fabric(40);
+    fresh_session(2, 24, 0, 1'b0);
+    for (int t = 0; t < TILES; t++) begin
+      fab.tiles[t].dead = 1'b1;
+      model.doom(t, KIND_HEAD_TIMEOUT);
+      list.push_back(t);
+    end
+    all_tiles = '1;
+    send_pattern(all_tiles, 60);
+    wait_idle(100, 20000);
+    expect_fences(list, "after a head timeout of every tile");
+    reg_expect(REG_LOG_STATUS, 32'(TILES), "LOG_STATUS after a head timeout of every tile");
+    check_registers("after a head timeout of every tile");
+    samples = '{0, TILES - 1, $urandom_range(TILES - 1), $urandom_range(TILES - 1)};
+    foreach (samples[i]) begin
+      expect_record(samples[i], KIND_HEAD_TIMEOUT, samples[i], model.patterns[0].seq, 0, samples[i] % TAGS, "head timeout of every tile");
+    end
+  endtask
+
+  // A dead tile's second UNLOAD leaves in one of the cycles around the head timeout of its first.
+  // Sent before the fence or beside it, its tag must end at once when the head reaches it, with
+  // no record of its own. The first UNLOAD becomes the head tag as it is sent, so the timeout
+  // fires TIMEOUT + 1 cycles after it and the fence request follows one cycle later.
+  task automatic case_fence_unload_sweep();
+    int timeout;
+    int tile;
+    int first;
+    int planned;
+    int list[$];
+    timeout = 64;
+    plain_fabric(40);
+    fresh_session(2, timeout, 0, 1'b0);
+    accept_force = '{1, 0};
+    for (int offset = -2; offset <= 3; offset++) begin
+      tile = 100 + offset;
+      list.push_back(tile);
+      fab.tiles[tile].dead = 1'b1;
+      model.doom(tile, KIND_HEAD_TIMEOUT);
+      send_pattern(mask_of('{tile}), 60);
+      send_pattern(mask_of('{tile}), 60);
+      wait_until_loads(loads_seen + 2, 3000);
+      wait_core(4);
+
+      // the first UNLOAD alone
+      @(posedge core_clk);
+      #0.05;
+      planned = core_cycle;
+      first = sent_cycle.size();
+      accept_force[1] = 1;
+      @(posedge core_clk);
+      #0.05;
+      accept_force[1] = 0;
+      wait_core(4);
+      if (sent_cycle.size() != first + 1 || sent_cycle[first] != planned + 3 || sent_vc[first] != 1) begin
+        fail($sformatf("fence sweep: the first UNLOAD to tile %0d did not leave in the planned cycle", tile));
+      end
+
+      // the second, offset from the cycle after the fence request
+      while (core_cycle < sent_cycle[first] + timeout - 1 + offset) @(posedge core_clk);
+      #0.05;
+      accept_force[1] = 1;
+      @(posedge core_clk);
+      #0.05;
+      accept_force[1] = 0;
+      wait_core(timeout + 40);
+    end
+    accept_force = '{-1, -1};
+    wait_idle(100, 5000);
+    expect_fences(list, "after UNLOADs around head timeouts");
+    reg_expect(REG_LOG_STATUS, 32'(list.size()), "LOG_STATUS after UNLOADs around head timeouts");
+    check_registers("after UNLOADs around head timeouts");
+    check_log();
   endtask
 
   // LOG_DATA reads, eight at a time on the ring, while every compared beat fails and writes a
