@@ -1782,6 +1782,9 @@ module sse_tb;
     fab.fail_percent = 45;
     fab.fail_bits_max = 40;
     power_up();
+
+    // sequence numbers whose upper byte is the complement of the other runs'
+    next_seq = 16'hFE40;
     mask = random_mask(14);
     configure(3, 1024, highest_tile(mask), 1'b1);
     fab.tiles[lowest_tile(mask)].invert = 1'b1;
