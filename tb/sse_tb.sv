@@ -1485,6 +1485,9 @@ module sse_tb;
     check_log();
     case_slots_full();
     case_slots_full_shared();
+    case_load_credit_every_tag();
+    case_slots_two_tiles(8);
+    case_finder_groups();
   endtask
 
   // poll the fence registers until every listed tile is fenced
@@ -1586,6 +1589,7 @@ module sse_tb;
     case_load_credit_several();
     case_fence_neighbours();
     case_unload_credit_sweep();
+    case_unload_timeout_long();
   endtask
 
   task automatic run_dead();
@@ -1621,6 +1625,8 @@ module sse_tb;
     check_log();
     case_dead_before_fence();
     case_fence_after_unload();
+    case_credit_records_in_fails();
+    case_head_timeout_every_tile();
   endtask
 
   task automatic run_misroute();
@@ -1906,6 +1912,8 @@ module sse_tb;
     case_f2();
     case_same_cycle();
     case_same_cycle_sweep();
+    case_same_cycle_at_init();
+    case_credit_init_three();
   endtask
 
   task automatic run_mix();
@@ -2447,6 +2455,262 @@ module sse_tb;
       index = 2 * samples[i] + 1 + (samples[i] > TILES / 2);
       expect_record(samples[i], KIND_UNLOAD_CREDIT, samples[i], model.patterns[index].seq, 0, 0, "UNLOAD credit timeout of every tile");
     end
+  endtask
+
+  // an UNLOAD credit timeout at TIMEOUT 16384, which the timer reaches only through bit 14
+  task automatic case_unload_timeout_long();
+    int waiting;
+    int later;
+    int limit;
+    int last_beat;
+    int tags[$];
+    int cycles[$];
+    waiting = 17;
+    later = 18;
+    limit = 16384;
+    watchdog_ns += 25000.0;
+    plain_fabric(40);
+    fresh_session(1, limit, 0, 1'b0);
+    fab.tiles[waiting].vc1_credits_left = 0;
+    model.doom(waiting, KIND_UNLOAD_CREDIT);
+    send_pattern(mask_of('{waiting}), 60);
+    send_pattern(mask_of('{waiting}), 60);
+    send_pattern(mask_of('{later}), 60);
+    while (beats_driven[waiting] < 4) @(posedge core_clk);
+    last_beat = last_beat_cycle[waiting];
+    while (unloads_to(later, tags, cycles) == 0) begin
+      @(posedge core_clk);
+      if (core_cycle > last_beat + limit + 1000) begin
+        fail($sformatf("long timeout: no UNLOAD to tile %0d %0d cycles after the last beat of tile %0d, TIMEOUT %0d",
+                       later, core_cycle - last_beat, waiting, limit));
+        finish_run();
+      end
+    end
+    if (cycles[0] < last_beat + limit - 4 || cycles[0] > last_beat + limit + 80) begin
+      fail($sformatf("long timeout: UNLOAD to tile %0d at cycle %0d, tile %0d's last beat at %0d, TIMEOUT %0d",
+                     later, cycles[0], waiting, last_beat, limit));
+    end
+    wait_idle(100, 5000);
+    expect_fences('{waiting}, "after an UNLOAD credit timeout of 16384 cycles");
+    expect_record(0, KIND_UNLOAD_CREDIT, waiting, model.patterns[1].seq, 0, 0, "UNLOAD credit timeout of 16384 cycles");
+    check_registers("after an UNLOAD credit timeout of 16384 cycles");
+  endtask
+
+  // one pattern of all tiles, none of which answers: each head timeout fences its own tile
+  task automatic case_head_timeout_every_tile();
+    int all[$];
+    int samples[$];
+    watchdog_ns += 15000.0;
+    plain_fabric(40);
+    fresh_session(2, 32, 0, 1'b0);
+    for (int t = 0; t < TILES; t++) begin
+      fab.tiles[t].dead = 1'b1;
+      model.doom(t, KIND_HEAD_TIMEOUT);
+      all.push_back(t);
+    end
+    send_pattern('1, 60);
+    wait_idle(100, 20000);
+    expect_fences(all, "after a head timeout of every tile");
+    check_registers("after a head timeout of every tile");
+    samples = '{0, TILES - 1, $urandom_range(TILES - 1)};
+    foreach (samples[i]) begin
+      expect_record(samples[i], KIND_HEAD_TIMEOUT, samples[i], model.patterns[0].seq, 0, samples[i] % TAGS, "head timeout of every tile");
+    end
+  endtask
+
+  // A LOAD credit timeout of eight idle tiles falls in a run of fail records, one a cycle, from
+  // sixty tiles that answer with every bit failing. The eight records must each wait for a free
+  // cycle of the log, and none may be lost.
+  task automatic case_credit_records_in_fails();
+    int starved[$];
+    int count;
+    mask_t failing;
+    watchdog_ns += 10000.0;
+    starved = '{40, 41, 42, 43, 44, 45, 46, 47};
+    plain_fabric(20);
+    fresh_session(1, 48, 0, 1'b0);
+    fab.early_percent = 100;
+    foreach (starved[i]) begin
+      fab.tiles[starved[i]].vc0_credits_left = 0;
+      model.doom(starved[i], KIND_LOAD_CREDIT);
+    end
+    failing = '0;
+    count = 0;
+    for (int t = 0; t < TILES && count < 60; t++) begin
+      if (t inside {starved}) continue;
+      failing[t] = 1'b1;
+      fab.tiles[t].invert = 1'b1;
+      count++;
+    end
+    send_pattern(mask_of(starved), 60);
+    send_pattern(failing, 100);
+    send_pattern(mask_of(starved), 60);
+    wait_idle(300, 10000);
+    reg_expect(REG_LOG_STATUS, 32'(4 * count + starved.size()), "LOG_STATUS after credit timeouts among fail records");
+    expect_fences(starved, "after credit timeouts among fail records");
+    check_registers("after credit timeouts among fail records");
+  endtask
+
+  // Each round sends one UNLOAD to a tile that then lacks the channel 0 credit for the next LOAD,
+  // and nothing else leaves while that LOAD waits. The freed tag must leave the tile idle, or the
+  // LOAD credit timeout never starts. The rounds take every tag once, and a pattern of a fenced
+  // tile halfway moves the skipped LOADs from odd slots to even ones.
+  task automatic case_load_credit_every_tag();
+    int starved[$];
+    watchdog_ns += 10000.0;
+    plain_fabric(20);
+    fresh_session(1, 64, 0, 1'b0);
+    for (int r = 0; r < TAGS; r++) begin
+      starved.push_back(8 + r);
+      fab.tiles[8 + r].vc0_credits_left = 0;
+      model.doom(8 + r, KIND_LOAD_CREDIT);
+      send_pattern(mask_of('{8 + r}), 60);
+      send_pattern(mask_of('{8 + r}), 60);
+      if (r == TAGS / 2 - 1) send_pattern(mask_of('{8}), 60);
+    end
+    wait_idle(400, 20000);
+    reg_expect(REG_COUNT_BASE + CNT_UNLOADS, 32'(TAGS), "COUNT_UNLOADS after a LOAD credit timeout behind every tag");
+    expect_fences(starved, "after a LOAD credit timeout behind every tag");
+    check_registers("after a LOAD credit timeout behind every tag");
+  endtask
+
+  // All 32 slots are taken by patterns of two tiles, each the oldest in turn for about 80 cycles,
+  // between patterns of a fenced tile only, which are skipped while the slot before them is in use.
+  // The first tile of each pair answers 40 cycles before the second, and a slot freed at its first
+  // tag would take the expected data of the pattern 32 later, which waits for it. Tags run out
+  // with sixteen pairs, so the second pass puts the pairs in the other slots.
+  task automatic case_slots_two_tiles(int fenced_tile);
+    int pair;
+    watchdog_ns += 10000.0;
+    reg_write(REG_TIMEOUT, 32'd2048);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (i % 2 == pass) begin
+          pair = i / 2;
+          fab.tiles[40 + pair].extra_delay = 460 + 80 * pair;
+          fab.tiles[56 + pair].extra_delay = 500 + 80 * pair;
+          send_pattern(mask_of('{40 + pair, 56 + pair}), 60);
+        end else begin
+          send_pattern(mask_of('{fenced_tile}), 60);
+        end
+      end
+      for (int i = 0; i < SLOTS; i++) send_pattern(mask_of('{72 + i}), 60);
+      wait_idle(100, 10000);
+      for (int t = 40; t < 72; t++) fab.tiles[t].extra_delay = 0;
+    end
+    check_registers("after pairs of tiles between skipped patterns in all slots");
+  endtask
+
+  // two or three tiles of one group of sixteen as the last UNLOADs of a pattern, for every group
+  task automatic case_finder_groups();
+    int sent;
+    plain_fabric(20);
+    fresh_session(2, 1024, 0, 1'b0);
+    sent = 0;
+    for (int g = 0; g < 9; g++) begin
+      send_pattern(mask_of('{16 * g + 3, 16 * g + 12}), 60);
+      sent += 2;
+    end
+    for (int g = 0; g < 9; g++) begin
+      if (g == 0) begin
+        send_pattern(mask_of('{0, 1, 15}), 60);
+        sent += 3;
+      end else begin
+        send_pattern(mask_of('{16 * g - 2, 16 * g, 16 * g + 7, 16 * g + 15}), 60);
+        sent += 4;
+      end
+    end
+    wait_idle(100, 5000);
+    reg_expect(REG_COUNT_BASE + CNT_UNLOADS, 32'(sent), "COUNT_UNLOADS after patterns that end in one group");
+    check_registers("after patterns that end in one group");
+  endtask
+
+  // Every tile gets a LOAD header in the cycle of a channel 0 return while its counter is at
+  // CREDIT_INIT. The counter stays there, so one more return per tile is a credit error. The tiles
+  // return no channel 0 credits themselves, and each header is held by accept until it is planned.
+  task automatic case_same_cycle_at_init();
+    credit_return item;
+    int planned;
+    int first;
+    int waited;
+    watchdog_ns += 10000.0;
+    plain_fabric(40);
+    fresh_session(2, 1024, 0, 1'b0);
+    accept_force[0] = 0;
+    for (int t = 0; t < TILES; t++) begin
+      fab.tiles[t].vc0_credits_left = 0;
+      send_pattern(mask_of('{t}), 60);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      wait_core(t == 0 ? 80 : 25);
+      @(posedge core_clk);
+      #0.05;
+      planned = core_cycle;
+      first = sent_cycle.size();
+      accept_force[0] = 1;
+      item = new();
+      item.vc = 0;
+      item.tile = t;
+      planned_credit = item;
+      planned_credit_cycle = planned + 2;
+      wait_core(4);
+      if (sent_cycle.size() == first || sent_cycle[first] != planned + 3 || sent_vc[first] != 0 || !sent_header[first]) begin
+        fail($sformatf("same cycle at CREDIT_INIT: the LOAD header for tile %0d did not leave in the planned cycle", t));
+        finish_run();
+      end
+
+      // the payload goes on, then accept falls before the next header can be ready
+      waited = 0;
+      while (load_flit_index != 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 100) begin
+          fail($sformatf("same cycle at CREDIT_INIT: the LOAD payload for tile %0d did not follow", t));
+          finish_run();
+        end
+      end
+      accept_force[0] = 0;
+    end
+    accept_force[0] = -1;
+    wait_idle(100, 5000);
+    for (int t = 0; t < TILES; t++) begin
+      item = new();
+      item.vc = 0;
+      item.tile = t;
+      credit_inject.push_back(item);
+    end
+    while (credit_inject.size() != 0) @(posedge core_clk);
+    wait_core(40);
+    reg_expect(REG_COUNT_BASE + CNT_LOADS, 32'(TILES), "COUNT_LOADS after LOAD headers and returns of one cycle at CREDIT_INIT");
+    reg_expect(REG_COUNT_BASE + CNT_CREDIT_ERROR, 32'(TILES), "COUNT_CREDIT_ERROR after one more return per tile at CREDIT_INIT");
+    check_registers("after LOAD headers and returns of one cycle at CREDIT_INIT");
+  endtask
+
+  // CREDIT_INIT at three, one return beyond it on every tile and channel, then three patterns of
+  // all tiles with the returns held: each counter must still hold three credits
+  task automatic case_credit_init_three();
+    credit_return item;
+    watchdog_ns += 5000.0;
+    plain_fabric(40);
+    fresh_session(3, 1024, 0, 1'b0);
+    for (int t = 0; t < TILES; t++) begin
+      for (int vc = 0; vc < 2; vc++) begin
+        item = new();
+        item.vc = vc;
+        item.tile = t;
+        credit_inject.push_back(item);
+      end
+    end
+    while (credit_inject.size() != 0) @(posedge core_clk);
+    wait_core(40);
+    reg_expect(REG_COUNT_BASE + CNT_CREDIT_ERROR, 32'(2 * TILES), "COUNT_CREDIT_ERROR after a return beyond CREDIT_INIT 3 on every tile and channel");
+    fab.hold_credits = '{1'b1, 1'b1};
+    for (int i = 0; i < 3; i++) send_pattern('1, 60);
+    wait_until_unloads(3 * TILES, 5000);
+    fab.hold_credits = '{1'b0, 1'b0};
+    wait_idle(100, 5000);
+    reg_expect(REG_COUNT_BASE + CNT_LOADS, 32'd3, "COUNT_LOADS after three patterns of all tiles at CREDIT_INIT 3");
+    check_registers("after three patterns of all tiles at CREDIT_INIT 3");
   endtask
 
   // with both accepts rising together in the middle of a LOAD, the waiting UNLOAD goes first
