@@ -175,8 +175,10 @@ release 1.1 fixes. These are added:
   follows one slice's copy by moving 31 gate inputs).
 - The same 13 timing exceptions cover 80 more endpoints than in release 1.0.1; those
   endpoints were not read one by one.
-- A second mutant draw on an earlier version of the patch left 8 mutants surviving, all in
-  logic that release 1.1 does not change; no test has been written for them.
+- The bench of the release commit passes the default mutant draw, but the draws ``--seed
+  3`` and ``--seed 5`` fail the bar of the whole design (22 and 20 of 30), for both
+  configurations, on logic that release 1.1 does not change. The bench after the release
+  (1bcd9c8) catches 28 and 29 of 30 in them (run record "Mutant draws of other seeds").
 - The SPEF and GDS of the rebuilt release 1.0.1 block differ by SHA-256 from those of its
   release run while every database is equal; they were not compared further.
 

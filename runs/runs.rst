@@ -211,3 +211,12 @@ Runs
      - 0
      - 0 (258 rules)
      - 9,789 (ECO block)
+   * - :doc:`19_mutant_draws`
+     - 0424f66, then 1bcd9c8
+     - mutant draws ``--seed 3``, ``4``, ``5``: 22, 26 and 20 of 30 on the bench of 1.1, 28, 30 and 29 of 30 with the new bench cases; gatesim 24 of 24 on both blocks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

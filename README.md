@@ -87,8 +87,10 @@ functional ECO on the routed block of release 1.0.1 and signed off as the config
   those of release 1.0.1, which stand, and the ECO's own (setup margin +3.3 ps at SS
   against 1.0.1's +9.8 ps; the ECO's global-route margin check judges only paths through
   new cells and moved pins; equivalence rests on the patch keeping the synthesis's naming;
-  the 80 more excepted endpoints not read one by one; eight mutants of a second draw
-  surviving in logic that 1.1 does not change).
+  the 80 more excepted endpoints not read one by one). The bench of the release commit
+  passes the default mutant draw but fails the bar of the whole design in the draws `--seed
+  3` and `--seed 5` (22 and 20 of 30, for `sse` and `sse_eco1` alike); main after the
+  release has the cases that answer them (next section).
 - Rebuild: from a clone of 0424f66, `make -j3 THREADS=4 signoff`, and when it has ended,
   `signoff run signoff/sse_eco1.toml --release` alone (two sign-off runs of this block side
   by side with the own checks exceed the machine's 48 GB). The stages repeat exactly at
@@ -140,7 +142,7 @@ checks came out equal; its hand-off and faults rows are the release run's:
 | frozen start | ports, pins, pin order, outline, placement, clock tree kept | | 0 changes in each | met |
 | ECO size (goals, plan "Release 1.1 ECO") | cells added at most 41, nets rerouted at most 171, none removed, resized or moved | | 36, 114, 0, 0, 0 | met |
 | equivalence | ECO netlist equal to the patched copy's synthesis and RTL | | 11,224 and 11,304 of 11,224 and 11,304 registers | met |
-| bench, coverage, mutants | every run; 90%; mutant limits | 12 of 12 | 12 of 12 with the new cases; 938 of 938 lines, 416 of 416 branches; 30 of 30, 20 of 20 | met |
+| bench, coverage, mutants | every run; 90%; mutant limits | 12 of 12 | 12 of 12 with the new cases; 938 of 938 lines, 416 of 416 branches; 30 of 30, 20 of 20 (default draw). The draws `--seed 3` and `5` fail the bar of the whole design with this bench (22 and 20 of 30), and pass with the bench on main after the release (28 and 29 of 30, run 19) | met for the default draw |
 | bench on the netlists (gatesim) | every run | 24 of 24 | 24 of 24 | met |
 | core_clk 909 ps, SS | setup >= 0 | +9.8 ps | +3.3 ps (`u_ring.word[33]` to `u_regs.ring_read_data[6]`) | met |
 | hold, SS and FF | >= 0 | +3.7 ps FF, +11.4 ps SS | +3.8 ps FF, +11.4 ps SS | met |
@@ -155,6 +157,26 @@ checks came out equal; its hand-off and faults rows are the release run's:
 | hand-off | files and a manifest of a clean tree | 18 files, clean | 18 files, constraints read back with 0 of 2,869 (func) and 0 of 2,900 (shift) lines differing; manifest of commit 0424f66, tree clean (run 18) | met |
 | release faults | each own hazard caught | 6 of 6 | 2 of 2 caught in the release run (`equiv`, 20 registers differ; `bench`, `reset_link`), run 18 | met |
 | power | reported | 180.1 mW | 180.1 mW | reported |
+
+## Since release 1.1
+
+These changes landed on main after the release commit of 1.1. They change no RTL, no flow
+stage and no view.
+
+- The bench has cases for the survivors of the mutant draws `--seed 3`, `4` and `5` (run
+  19): every slot, tag, tile and group swept where the runs drove only some, the ready
+  outputs on the first four edges after a core or ring reset release, ring words for other
+  nodes passing unchanged, a timeout that needs bit 14 of the unload timer, the return FIFO
+  full with its read pointer on a multiple of four, and others. On 1bcd9c8 every draw tried
+  passes both bars on both configurations (`sse_eco1`: default 30 of 30 and 20 of 20,
+  seed 3 28 of 30 and 20 of 20, seed 4 30 of 30 and 19 of 20, seed 5 29 of 30 and 19 of
+  20; `sse`: default 30 and 20, seed 3 28 and 20, seed 5 29 and 19), coverage stays at 938
+  of 938 and 934 of 934 lines, the recorded bench figures are unchanged, and the bench
+  passes on both blocks' netlists (gatesim 24 of 24 each). Five survivors are left that no
+  port shows, each with its reason in the run record; the sign-off proved none of them
+  equivalent.
+- `make signoff` has not been run on these commits. The bench cases change what `bench`,
+  `coverage`, `mutants` and `gatesim` simulate, and nothing that the flow builds.
 
 ## Release 1.0.1
 
@@ -316,7 +338,7 @@ in the section "Release 1.1".
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | 61b7dac, 15 (`goals`) | met on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches; mutant limits | 12 of 12 runs; 934 of 934 lines, 413 of 413 branches; 30 of 30 and 20 of 20 mutants. A second draw (`--seed 2`) catches 30 of 30 and 20 of 20 since the bench checks the edge on which `phy_rx_ready` first rises after a link reset and at power-up (runs/04_bench_and_mutants.rst, section Mutant 109 of the second draw) | 61b7dac, 15; the second draw on 3ec2b1b, `signoff run --only lock,design,bench,coverage,mutants --seed 2` | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; mutant limits | 12 of 12 runs; 934 of 934 lines, 413 of 413 branches; 30 of 30 and 20 of 20 mutants. A second draw (`--seed 2`) catches 30 of 30 and 20 of 20 since the bench checks the edge on which `phy_rx_ready` first rises after a link reset and at power-up (runs/04_bench_and_mutants.rst, section Mutant 109 of the second draw). The draws `--seed 3` and `5` fail the bar with the bench of 61b7dac (22 and 20 of 30) and pass with that of 1bcd9c8 (28 and 29 of 30, runs/19_mutant_draws.rst) | 61b7dac, 15; the second draw on 3ec2b1b, `signoff run --only lock,design,bench,coverage,mutants --seed 2`; seeds 3 and 5 on 0424f66 and 1bcd9c8, 19 | met |
 | bench on the netlists (gatesim) | every run on the synthesized and final netlist | 24 of 24 | 61b7dac, 15 | met |
 | fail flag after the take | at most 8 core cycles | 6 cycles for every take, on RTL, 1_synth.v and 6_final.v | 61b7dac, 15, `make check-latency` | met |
 | head check | one cycle | asserted on RTL; netlist traces equal to RTL, 4,570 back-to-back takes in the workload | 61b7dac, 15, `make check-latency` | met |
