@@ -175,6 +175,9 @@ stage and no view.
   passes on both blocks' netlists (gatesim 24 of 24 each). Five survivors are left that no
   port shows, each with its reason in the run record; the sign-off proved none of them
   equivalent.
+- CI (`.ci/run` on a fresh clone of 25e6466 with an empty HOME, beside no other run): 8
+  passed, 0 failed, 15 min 7 s; on f55761b, before the new cases, 19 min 27 s beside the
+  mutant draws.
 - `make signoff` has not been run on these commits. The bench cases change what `bench`,
   `coverage`, `mutants` and `gatesim` simulate, and nothing that the flow builds.
 
