@@ -33,6 +33,7 @@ module sse_compare (
   input  logic [7:0]   log_rd_index,
   output logic         log_rd_ack,
   output logic [127:0] log_rd_data,
+  input  logic         log_clear,
 
   output logic         return_flushing,
   output logic [8:0]   log_count,
@@ -173,6 +174,7 @@ module sse_compare (
     .rec_tile(rec_tile),
     .rec_ack(rec_ack),
     .log_rd_req(log_rd_req),
+    .log_clear(log_clear),
     .log_rd_index(log_rd_index),
     .log_rd_ack(log_rd_ack),
     .log_rd_data(log_rd_data),

@@ -22,6 +22,9 @@ module sse_log (
   output logic         log_rd_ack,
   output logic [127:0] log_rd_data,
 
+  // LOG_CONTROL bit 0, already qualified by the engine being idle
+  input  logic         log_clear,
+
   output logic [8:0]   log_count,
   output logic         log_overflow
 );
@@ -29,6 +32,7 @@ module sse_log (
   // port arbitration: pipeline records first, then egress records, then ring reads
   logic stage_record;
   logic record_request;
+  logic [8:0] count_start;
   logic log_full;
   logic write;
   logic read_pending;
@@ -37,7 +41,9 @@ module sse_log (
   assign stage_record = stage_fail | stage_timeout;
   assign rec_ack = rec_valid & ~stage_record;
   assign record_request = stage_record | rec_valid;
-  assign log_full = log_count[8];
+  // a clear empties the log first, so a record in the clear's cycle is written at index 0
+  assign count_start = log_clear ? 9'd0 : log_count;
+  assign log_full = count_start[8];
   assign write = record_request & ~log_full;
   assign read_start = log_rd_req & ~write & ~read_pending & ~log_rd_ack;
 
@@ -62,8 +68,8 @@ module sse_log (
       read_pending <= 1'b0;
       log_rd_ack <= 1'b0;
     end else begin
-      log_count <= log_count + 9'(write);
-      log_overflow <= log_overflow | (record_request & log_full);
+      log_count <= count_start + 9'(write);
+      log_overflow <= (log_overflow & ~log_clear) | (record_request & log_full);
       read_pending <= read_start;
       log_rd_ack <= read_pending;
     end
@@ -80,7 +86,7 @@ module sse_log (
   always_ff @(posedge clk) begin
     port_enable <= write | read_start;
     port_write <= write;
-    port_address <= write ? log_count[7:0] : log_rd_index;
+    port_address <= write ? count_start[7:0] : log_rd_index;
     port_data <= record;
   end
 

@@ -43,7 +43,9 @@ module sse_regs (
   output logic         log_rd_req,
   output logic [7:0]   log_rd_index,
   input  logic         log_rd_ack,
-  input  logic [127:0] log_rd_data
+  input  logic [127:0] log_rd_data,
+
+  output logic         log_clear
 );
 
   localparam logic [7:0] ADDRESS_ID          = 8'h00;
@@ -91,6 +93,10 @@ module sse_regs (
       log_rd_req <= 1'b0;
     end else if (log_access) begin
       log_rd_req <= 1'b1;
+    end else if (log_rd_req && !request_seen) begin
+      // the ring node was reset while the read waited, so the read is dropped unanswered
+      log_rd_req <= 1'b0;
+      ring_ack <= 1'b0;
     end else if (log_rd_req && log_rd_ack) begin
       log_rd_req <= 1'b0;
       ring_ack <= 1'b1;
@@ -191,6 +197,9 @@ module sse_regs (
   assign status_word[15:14] = '0;
   assign status_word[21:16] = slots_used;
   assign status_word[31:22] = '0;
+
+  // LOG_CONTROL: a write with bit 0 set empties the log while the engine is idle
+  assign log_clear = write_access && ring_address == 8'h26 && ring_write_data[0] && status_word[4];
 
   always_comb begin
     case (ring_address)

@@ -174,6 +174,7 @@ module sse_top #(
   logic [7:0]   log_rd_index;
   logic         log_rd_ack;
   logic [127:0] log_rd_data;
+  logic         log_clear;
 
   // ring requests
   logic         core_req;
@@ -370,6 +371,7 @@ module sse_top #(
     .log_rd_index(log_rd_index),
     .log_rd_ack(log_rd_ack),
     .log_rd_data(log_rd_data),
+    .log_clear(log_clear),
     .return_flushing(return_flushing),
     .log_count(log_count),
     .log_overflow(log_overflow),
@@ -425,7 +427,8 @@ module sse_top #(
     .log_rd_req(log_rd_req),
     .log_rd_index(log_rd_index),
     .log_rd_ack(log_rd_ack),
-    .log_rd_data(log_rd_data)
+    .log_rd_data(log_rd_data),
+    .log_clear(log_clear)
   );
 
   sse_link_regs u_link_regs (

@@ -220,3 +220,12 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`20_fold`
+     - the commit of this record
+     - release 1.1 folded into the RTL, locked testbench: bench 17/17, coverage 938/938 lines and 416/416 branches, mutants 30/30 and 20/20; synthesis 60,157 cells, 14,313.44 um2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,313.44 (synthesis, macros included)
