@@ -1,5 +1,6 @@
 module sse_compare (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         link_clk,
   input  logic         link_rst_n,

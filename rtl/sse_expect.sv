@@ -1,5 +1,6 @@
 module sse_expect (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         exp_we,
   input  logic [4:0]   exp_slot,

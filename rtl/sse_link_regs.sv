@@ -1,5 +1,6 @@
 module sse_link_regs (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        ring_req,

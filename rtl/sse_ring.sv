@@ -1,5 +1,6 @@
 module sse_ring (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        ring_in_valid,

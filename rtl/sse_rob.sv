@@ -2,6 +2,7 @@ module sse_rob #(
   parameter int NUM_TAGS = 32
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         session_enable,

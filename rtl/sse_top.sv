@@ -190,6 +190,7 @@ module sse_top #(
   // units
   sse_ingress u_ingress (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n(core_reset_n),
     .link_clk(link_clk),
     .link_rst_n(link_reset_n),
@@ -286,6 +287,7 @@ module sse_top #(
 
   sse_expect u_expect (
     .clk(core_clk),
+    .scan_en(scan_en),
     .exp_we(exp_we),
     .exp_slot(exp_slot),
     .exp_beat(exp_beat),
@@ -302,6 +304,7 @@ module sse_top #(
     .NUM_TAGS(NUM_TAGS)
   ) u_rob (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n(core_reset_n),
     .session_enable(session_enable),
     .timeout(timeout),
@@ -343,6 +346,7 @@ module sse_top #(
 
   sse_compare u_compare (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n(core_reset_n),
     .link_clk(link_clk),
     .link_rst_n(link_reset_n),
@@ -389,6 +393,7 @@ module sse_top #(
   // registers and ring node
   sse_regs u_regs (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n(core_reset_n),
     .ring_req(core_req),
     .ring_address(request_address),
@@ -433,6 +438,7 @@ module sse_top #(
 
   sse_link_regs u_link_regs (
     .clk(link_clk),
+    .scan_en(scan_en),
     .rst_n(link_reset_n),
     .ring_req(link_req),
     .ring_address(request_address),
@@ -444,6 +450,7 @@ module sse_top #(
 
   sse_ring u_ring (
     .clk(ring_clk),
+    .scan_en(scan_en),
     .rst_n(ring_reset_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
