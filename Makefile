@@ -65,8 +65,7 @@ pdn: $(OUT_DIR)/3_pdn.odb
 gpl: $(OUT_DIR)/4_gpl.check
 place: $(OUT_DIR)/4_place.check
 
-# platform, shared with the ECO block, which uses the release block's copy
-ifndef ECO1_BLOCK
+# platform
 $(STAMP_DIR)/platform.sha: flow/platform.tcl $(KIT_FILES) FORCE
 	$(call stamp,flow/platform.tcl $(KIT_FILES))
 
@@ -74,11 +73,6 @@ $(PLATFORM_DIR)/platform.sha: $(STAMP_DIR)/platform.sha
 	@mkdir -p $(LOG_DIR)
 	tclsh flow/platform.tcl $(PLATFORM_DIR) 2>&1 | tee $(LOG_DIR)/0_platform.log
 	find $(PLATFORM_DIR) -type f ! -name platform.sha | sort | xargs sha256sum > $@
-endif
-
-# The stages of the release block are left out when the ECO block is built in its place
-# (eco/eco1.mk), whose steps start from the routed database of this one.
-ifndef ECO1_BLOCK
 
 # synthesis
 $(STAMP_DIR)/synth.sha: flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS) $(MACRO_LIBS) FORCE
@@ -139,8 +133,6 @@ $(OUT_DIR)/4_gpl.check: $(OUT_DIR)/4_gpl.odb flow/check_place.tcl constraints/fu
 	CHECK_STAGE=global $(OPENROAD) -exit -no_init flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/4_gpl_check.log
 	grep -q '^check: 0 misses' $(LOG_DIR)/4_gpl_check.log
 	cp $(LOG_DIR)/4_gpl_check.log $@
-
-endif
 
 # CHECK_STAGE=global points check-place-bad and check-targets at the global placement
 CHECK_STAGE ?= place
@@ -225,7 +217,6 @@ ci:
 	bash scripts/ci.sh
 
 include scripts/checks.mk
-include eco/eco1.mk
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(OUT_DIR)
@@ -240,7 +231,6 @@ eco: $(OUT_DIR)/6_eco.odb
 final: $(OUT_DIR)/6_final.odb
 gds: $(OUT_DIR)/6_final.gds
 
-ifndef ECO1_BLOCK
 CTS_INPUTS := flow/cts.tcl flow/chains.tcl constraints/func.sdc $(OUT_DIR)/4_place.odb $(LIBS_SS) $(LIBS_FF)
 
 $(STAMP_DIR)/cts.sha: $(CTS_INPUTS) FORCE
@@ -288,8 +278,6 @@ $(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 $(OUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	@mkdir -p $(LOG_DIR)
 	ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log
-
-endif
 
 # final views and timing
 FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(PLATFORM_DIR)/platform.sha $(OUT_DIR)/6_eco.odb $(LIBS_SS) $(LIBS_FF)
@@ -367,27 +355,13 @@ OWN_CHECKS := check-xprop check-scan check-latency check-vt check-grid check-gds
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/sse.toml
-.PHONY: signoff-block
-signoff-block: gds views
+signoff: gds views
 	@mkdir -p $(LOG_DIR)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee $(LOG_DIR)/own_checks.log || status=1; \
 	wait $$run || status=1; \
 	cat $(LOG_DIR)/signoff.log; \
-	exit $$status
-
-# the release block up to its routed database, then its sign-off beside the ECO block, which starts
-# from that database. The release block's output goes to its log and is shown when both have ended.
-ECO1_FROM_RELEASE := $(ECO1_START).odb $(ECO1_START).spef $(BUILD)/sse/2_floorplan.odb $(BUILD)/sse/scan_chains.txt
-signoff:
-	$(MAKE) $(ECO1_FROM_RELEASE)
-	@mkdir -p $(LOG_DIR)
-	status=0; \
-	$(MAKE) signoff-block > $(LOG_DIR)/signoff_block.log 2>&1 & release=$$!; \
-	$(MAKE) $(ECO1_MAKE) signoff-block || status=1; \
-	wait $$release || status=1; \
-	cat $(LOG_DIR)/signoff_block.log; \
 	exit $$status
 
 # hand-off to chip integration

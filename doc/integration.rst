@@ -22,8 +22,8 @@ order, placed cells, clock tree and scan chains. For the chip it changes three t
   log" there.
 - A ring reset during a stalled ``LOG_DATA`` read no longer makes the block answer the next
   core request with the old read. The ring controller needs no change for this.
-- The views are those of the ECO block, committed under ``views_eco1/``, while
-  ``views/`` keeps those of release 1.0.1. The views written from trial 4's block (run record
+- The views are those of the ECO block, which were committed under ``views_eco1/`` in
+  the release commit, while ``views/`` keeps those of release 1.0.1. The views written from trial 4's block (run record
   "Release 1.1 trial ECO") were compared table by table with ``views/`` by
   ``scripts/views_diff.py``. The abstract is the same file. In the functional models, 51
   ports (SS) and 33 (FF) move by more than 0.5 ps somewhere in their tables:
@@ -35,8 +35,8 @@ order, placed cells, clock tree and scan chains. For the chip it changes three t
   block is that of release 1.0.1: 40.0 ps for ``core_clk`` (limit 45.45 ps) and 36.0 ps for
   ``link_clk`` at SS, and the clock insertion table differs by at most 0.2 ps (run record
   "Release 1.1: sign-off of the trial ECO block").
-- The hand-off of release 1.1 is ``build/handoff_eco1/`` (written by ``make signoff``, or
-  ``make eco1-do TARGET=handoff`` on a built ECO block), with the same 18 files as that of
+- The hand-off of release 1.1 is ``build/handoff_eco1/`` of a build of the release commit
+  (written by its ``make signoff``), with the same 18 files as that of
   release 1.0.1; in the release run of 1.1 its manifest read ``18 files, commit 0424f66,
   tree clean`` (run record "Release run of 1.1"). Its constraints have one timing line
   fewer in the functional mode (2,869).

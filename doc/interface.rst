@@ -8,16 +8,14 @@ expected data under the care mask, logs the failures and returns the responses o
 selected tile to the tester. Control and status registers are reached over the register
 ring. This document gives everything that is seen at the ports and registers.
 
-This specification describes release 1.1. Its RTL is the RTL frozen at commit 00aad90
-with one change, which adds the ``LOG_CONTROL`` register and makes a ring reset abandon a
-waiting log read. The frozen RTL is not edited. The change is kept as a patch that is
-applied to a copy of it, and it is made on the routed block of release 1.0.1 as a
-functional ECO. Release 1.0.1 is the frozen RTL alone and differs in two points. It has
-no ``LOG_CONTROL`` (`Registers`_), so only a core reset empties the fail log, and after a
-ring reset it can answer the first core request with the data of an old log read instead
-of carrying the request out (`Reset of one domain`_). After the freeze an RTL change
-needs a reason from a report, a review finding or a failing test, and the change and its
-reason are entered in the run records.
+This specification describes release 2.0, whose ports, registers and cycle behaviour are
+those of release 1.1. Release 1.1 added the ``LOG_CONTROL`` register and made a ring reset
+abandon a waiting log read, as a functional ECO on the routed block of release 1.0.1.
+Release 2.0 has that change in its RTL and adds clock gates, which change nothing at the
+ports. Release 1.0.1 differs in two points. It has no ``LOG_CONTROL`` (`Registers`_), so
+only a core reset empties the fail log, and after a ring reset it can answer the first
+core request with the data of an old log read instead of carrying the request out (`Reset
+of one domain`_).
 
 Clocks and resets
 -----------------

@@ -415,8 +415,10 @@ Release 1.1 ECO
 ---------------
 
 Release 1.1 adds ``LOG_CONTROL`` and abandons a waiting log read when the ring request
-falls. The frozen RTL is not edited: ``eco/rtl.patch`` holds the change, and ``make``
-applies it with the model and testbench patches to a copy under ``build/eco1``. The copy
+falls. In the release commit the frozen RTL is not edited: ``eco/rtl.patch`` holds the
+change, and ``make`` applies it with the model and testbench patches to a copy under
+``build/eco1``. Release 2.0 has the change in ``rtl/``, and the ECO's files are kept only
+in the release commit of 1.1. The copy
 is synthesized by the frozen synthesis script into the reference netlist of the ECO.
 The patch is written so that this synthesis names every register as the release's
 synthesis does, because equivalence pairs registers by name. Only the numbering of the

@@ -1,6 +1,17 @@
 Releases
 ========
 
+Release 2.0 (in preparation)
+----------------------------
+
+Release 2.0 folds the change of release 1.1 into the RTL and recovers power by clock
+gating, with the ports, registers and pin order of release 1.1. The fold is commit 7399e2f
+(run record "Release 2.0 base: release 1.1 folded into the RTL"). With the fold, the ECO of
+release 1.1 left main: its patches, ECO scripts, the configuration ``sse_eco1`` with its
+limits, its views and its two faults. Main therefore cannot rebuild release 1.1, which is
+rebuilt from a clone of its release commit as given under "Release 1.1", "Rebuilding".
+Nothing of release 2.0 is signed off yet.
+
 Release 1.1
 -----------
 
@@ -70,6 +81,9 @@ detailed routing and for the routing of both ECOs. The second command must run a
 the first has ended: started beside the first command's sign-off of the ECO block, it was
 killed for memory (48 GB, no swap). The stages repeat exactly at these thread counts; the
 run record lists the SHA-256 of the databases.
+
+Main after the fold of release 2.0 holds neither the patches nor ``signoff/sse_eco1.toml``,
+so both commands must run in a clone checked out at 0424f66.
 
 Hand-off contents
 ~~~~~~~~~~~~~~~~~
@@ -181,6 +195,29 @@ release 1.1 fixes. These are added:
   (1bcd9c8) catches 28 and 29 of 30 in them (run record "Mutant draws of other seeds").
 - The SPEF and GDS of the rebuilt release 1.0.1 block differ by SHA-256 from those of its
   release run while every database is equal; they were not compared further.
+
+After release 1.1
+~~~~~~~~~~~~~~~~~
+
+These changes landed on main after the release commit of 1.1 and before the fold. They
+change no RTL, no flow stage and no view, and ``make signoff`` was not run on them.
+
+- The bench has cases for the survivors of the mutant draws ``--seed 3``, ``4`` and ``5``
+  (run record "Mutant draws of other seeds"): every slot, tag, tile and group swept where
+  the runs drove only some, the ready outputs on the first four edges after a core or ring
+  reset release, ring words for other nodes passing unchanged, a timeout that needs bit 14
+  of the unload timer, the return FIFO full with its read pointer on a multiple of four,
+  and others. On 1bcd9c8 every draw tried passes both bars on both configurations
+  (``sse_eco1``: default 30 of 30 and 20 of 20, seed 3 28 and 20, seed 4 30 and 19, seed 5
+  29 and 19; ``sse``: default 30 and 20, seed 3 28 and 20, seed 5 29 and 19). Coverage
+  stays at 938 of 938 and 934 of 934 lines, the recorded bench figures are unchanged, and
+  the bench passes on both blocks' netlists (gatesim 24 of 24 each). Five survivors are
+  left that no port shows, each with its reason in the run record. The sign-off proved
+  none of them equivalent.
+- CI on a fresh clone of 25e6466 with an empty HOME: 8 passed, 0 failed, 15 min 7 s.
+
+This bench, with the model and testbench patches of release 1.1 applied, is the locked
+testbench of release 2.0.
 
 Release 1.0.1
 -------------

@@ -64,11 +64,6 @@ verdict() {
 
 background function verdict build/ci/function.txt signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 
-# the release 1.1 copy of the RTL, reference model and testbench, with its own bench, coverage and mutants
-step eco1_source make eco1-src
-background function_eco1 verdict build/ci/function_eco1.txt signoff run signoff/sse_eco1.toml --only lock,design,bench,mutants,coverage \
-    --out build/ci/signoff_function_eco1
-
 # flow through global placement
 step flow make gpl
 
@@ -81,7 +76,6 @@ step targets_bad_input make check-targets-bad
 wait
 collect early
 collect function
-collect function_eco1
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Ports whose timing differs between two sets of timing models of sse_top.
 
-    python3 scripts/views_diff.py views views_eco1 [--floor 0.05]
+    python3 scripts/views_diff.py views build/sse/views [--floor 0.05]
 
 Every arc and table of each model in the first folder is compared with the same model in the
 second. A port is listed with its largest difference, in ps, when that exceeds the floor.
