@@ -411,6 +411,64 @@ instead of following the chain's last flop, which has no reset. Clock gates are 
 whose test enable is ``scan_en``.
 In the ``shift`` mode all three clocks run at 100 MHz.
 
+Power
+-----
+
+Release 1.1 draws 180.1 mW on the sign-off workload at TT (run record "Power breakdown of
+release 1.1"). The macros take 152.7 mW of it: 27.6 mW are the fixed figures of the
+specification, and 122.1 mW are their 42 clock pins, because the macro Liberty charges
+1.345 pJ on every edge of a clock pin whatever the enables do. The standard cells take
+27.4 mW, of which 12.5 mW are the clock tree and 12.8 mW the flops. No macro clock is gated
+in release 1.1, and the only clock gates are the eight of the pattern buffer.
+
+The workload runs 22,575 core cycles. The compare pipeline takes beats in about a fifth of
+them, and pattern loading, register reads and the log drain fill the rest, so the macros
+outside the compare path and most register banks are idle in more than 95% of the cycles.
+Release 2.0 therefore gates every macro clock pin and every idle register bank of eight
+flops or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Row of the breakdown
+     - Enable duty in the workload
+     - Saving
+   * - a clock gate on each macro clock pin, enabled by the pin's access enable
+     - 42 macro clock pins, 122.1 mW
+     - reorder buffer reads and writes and expect store reads 20.4% (16 pins, 47.3 mW);
+       expect store writes 0.14%, ingress FIFO 0.5%, return FIFO 0.15%, fail log 0.9%
+       (26 pins, 74.8 mW)
+     - 112 mW (9.9 mW are left in the pins)
+   * - a clock gate on each idle bank, its hold multiplexer removed
+     - the banks gated, 4,856 flops, 6.6 mW
+     - below 1% for most banks; credits 5 to 9%, tag table 5%, busy tiles 10%, unload
+       timer 21%, PHY output registers 100%
+     - 5.6 mW
+   * - the clock tree below those gates
+     - clock tree, 12.5 mW, of which the leaves of those banks take about 2.7 mW
+     - as the banks
+     - 2.3 mW
+   * - the gates themselves
+     - 126 new gates (134 in all)
+     - clock pin on every edge
+     - less 0.3 mW
+
+The changes add up to about 120 mW, which gives about 60 mW on the workload against the
+goal of 126.0 mW (30% below release 1.1) and about 19 mW in the standard cells against the
+goal of 24.7 mW (10% below). Both goals stand in ``signoff/sse.toml``. The macro figures
+rest on the abstract fakeram model and are estimates, which is why the standard cells have
+a goal of their own. Idle power, with every clock running and no traffic, is judged by
+``scripts/idle_power.sh`` against a fixed bound of a quarter of the release 1.1 block's
+figure.
+
+Synthesis of the gated RTL gives 55,374 cells and 13,932 um2 against 60,157 cells and
+14,313 um2 of the folded release 1.1 RTL, because the hold multiplexers of the gated banks
+go. The tag table and the return FIFO's side column keep their entry selects, since each
+has one gate. The starting utilization in the outline of release 1.1 is 47.1%, inside the
+48 +/- 1% of the floorplan rule, and the floorplan script, which derives the core at 48%
+with a 4:1 shape in steps of 2.16 um, keeps the outline of release 1.1.
+
 Release 1.1 ECO
 ---------------
 

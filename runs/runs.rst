@@ -229,3 +229,12 @@ Runs
      - not run
      - not run
      - 14,313.44 (synthesis, macros included)
+   * - :doc:`21_breakdown_1_1`
+     - 0424f66 (a build of the release commit of 1.1)
+     - power check of the 1.1 block, 180.1 mW, summed by unit, macro clock pin and register bank
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -44,6 +44,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow"
 
+# power goals of release 2.0 (plan, "Power"): 30% below release 1.1's 180.1 mW on the
+# workload, and 10% below its 27.4 mW in the standard cells
+[[goal]]
+figure = "power_mw"
+max = 126.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.7
+
 # hand-off views committed under views/ (written by flow/views.tcl, copied by make update-views)
 [[rebuilt]]
 committed = "views/*.lef"
