@@ -160,6 +160,7 @@ module sse_compare (
   // fail log
   sse_log u_log (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .stage_fail(fail_flag),
     .stage_timeout(timeout_sixth),
@@ -212,6 +213,7 @@ module sse_compare (
   sse_fifo_2clk #(
     .SIDE_WIDTH(10)
   ) u_return (
+    .scan_en(scan_en),
     .wr_clk(clk),
     .wr_rst_n(rst_n),
     .wr_valid(return_write),

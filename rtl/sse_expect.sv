@@ -36,6 +36,7 @@ module sse_expect (
 
     sse_mem_rf128 u_expected (
       .clk(clk),
+      .scan_en(scan_en),
       .write_enable(expected_write),
       .write_address(write_address),
       .write_data(exp_data[64 * slice +: 64]),
@@ -46,6 +47,7 @@ module sse_expect (
 
     sse_mem_rf128 u_mask (
       .clk(clk),
+      .scan_en(scan_en),
       .write_enable(mask_write),
       .write_address(write_address),
       .write_data(exp_data[64 * slice +: 64]),

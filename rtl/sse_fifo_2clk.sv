@@ -1,6 +1,9 @@
 module sse_fifo_2clk #(
   parameter int SIDE_WIDTH = 1
 ) (
+  // low where an instance leaves it open, so that its gates then follow their enables in shift too
+  input  logic                  scan_en = 1'b0,
+
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
   input  logic                  wr_valid,
@@ -152,6 +155,7 @@ module sse_fifo_2clk #(
   // storage
   for (genvar k = 0; k < 4; k++) begin : gen_lane
     sse_mem_rf64 u_mem (
+      .scan_en(scan_en),
       .write_clk(wr_clk),
       .write_enable(wr_write),
       .write_address(wr_ptr[5:0]),

@@ -1,5 +1,6 @@
 module sse_log (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         stage_fail,
@@ -100,6 +101,7 @@ module sse_log (
   for (genvar half = 0; half < 2; half++) begin : gen_half
     sse_mem_sp256 u_mem (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(port_enable),
       .write_enable(port_write),
       .address(port_address),

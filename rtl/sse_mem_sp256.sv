@@ -1,5 +1,6 @@
 module sse_mem_sp256 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -7,8 +8,18 @@ module sse_mem_sp256 (
   output logic [63:0] read_data
 );
 
-  fakeram_256x64 u_macro (
+  logic macro_clk;
+
+  // the clock pin runs only in the cycles of a read or a write
+  sse_icg u_icg (
     .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write_enable),
     .addr_in(address),

@@ -351,6 +351,7 @@ module sse_rob #(
 
     sse_mem_rf128 u_mem (
       .clk(clk),
+      .scan_en(scan_en),
       .write_enable(arrival_write),
       .write_address(rx_index),
       .write_data(rx_flit[64 * slice +: 64]),
