@@ -183,13 +183,30 @@ module sse_rob #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // one gate for the whole table keeps it a single memory in synthesis, and each tag keeps its select
+  logic table_clk;
+
+  sse_icg u_table_icg (
+    .clk(clk),
+    .enable(alloc_valid),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     for (int tag = 0; tag < NUM_TAGS; tag++) begin
       if (alloc_hit[tag]) begin
         tag_tile[tag] <= alloc_tile;
         tag_slot[tag] <= alloc_slot;
         tag_seq[tag] <= alloc_seq;
         tag_return[tag] <= alloc_return;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < NUM_TAGS; tag++) begin
+      if (alloc_hit[tag]) begin
         tag_fenced[tag] <= alloc_fenced;
       end else if (head_fence_hit[tag] || lane_fence_hit[tag]) begin
         tag_fenced[tag] <= 1'b1;
