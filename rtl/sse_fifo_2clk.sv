@@ -167,9 +167,25 @@ module sse_fifo_2clk #(
     );
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_write) begin
+  // a sideband of eight bits or more gets one gate for the column, which stays a single memory
+  if (SIDE_WIDTH >= 8) begin : gen_side_gated
+    logic column_clk;
+
+    sse_icg u_icg (
+      .clk(wr_clk),
+      .enable(wr_write),
+      .test_enable(scan_en),
+      .gated_clk(column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
       side_column[wr_ptr[5:0]] <= wr_side;
+    end
+  end else begin : gen_side_held
+    always_ff @(posedge wr_clk) begin
+      if (wr_write) begin
+        side_column[wr_ptr[5:0]] <= wr_side;
+      end
     end
   end
 
@@ -236,9 +252,24 @@ module sse_fifo_2clk #(
   end
 
   // sideband, qualified by the synchronized write pointer through rd_fetch
-  always_ff @(posedge rd_clk) begin
-    if (rd_fetch) begin
+  if (SIDE_WIDTH >= 8) begin : gen_read_side_gated
+    logic side_clk;
+
+    sse_icg u_icg (
+      .clk(rd_clk),
+      .enable(rd_fetch),
+      .test_enable(scan_en),
+      .gated_clk(side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
       rd_side <= side_column[fetch_ptr[5:0]];
+    end
+  end else begin : gen_read_side_held
+    always_ff @(posedge rd_clk) begin
+      if (rd_fetch) begin
+        rd_side <= side_column[fetch_ptr[5:0]];
+      end
     end
   end
 
