@@ -185,7 +185,20 @@ module sse_compare (
   );
 
   // sticky fail bits
-  always_ff @(posedge clk) begin
+  // one gate covers the bank, since no bit changes without a fail flag, a fence or the reset
+  logic sticky_load;
+  logic sticky_clk;
+
+  assign sticky_load = fail_flag | (|fence_new_valid) | ~rst_n;
+
+  sse_icg u_sticky_icg (
+    .clk(clk),
+    .enable(sticky_load),
+    .test_enable(scan_en),
+    .gated_clk(sticky_clk)
+  );
+
+  always_ff @(posedge sticky_clk) begin
     if (!rst_n) begin
       sticky <= '0;
     end else begin
@@ -234,6 +247,7 @@ module sse_compare (
 
   sse_compare_transmit u_transmit (
     .clk(link_clk),
+    .scan_en(scan_en),
     .rst_n(link_rst_n),
     .rd_valid(read_valid),
     .rd_data(read_data),

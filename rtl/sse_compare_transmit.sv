@@ -1,5 +1,6 @@
 module sse_compare_transmit (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         rd_valid,
@@ -39,15 +40,32 @@ module sse_compare_transmit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      phy_tx_data <= spare_valid ? spare_data : rd_data;
-      {phy_tx_beat, phy_tx_seq} <= spare_valid ? spare_side : rd_side;
-    end
-    if (!spare_valid) begin
-      spare_data <= rd_data;
-      spare_side <= rd_side;
-    end
+  // output and spare banks
+  logic output_clk;
+  logic spare_clk;
+
+  sse_icg u_output_icg (
+    .clk(clk),
+    .enable(output_free),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  sse_icg u_spare_icg (
+    .clk(clk),
+    .enable(~spare_valid),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    phy_tx_data <= spare_valid ? spare_data : rd_data;
+    {phy_tx_beat, phy_tx_seq} <= spare_valid ? spare_side : rd_side;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= rd_data;
+    spare_side <= rd_side;
   end
 
 endmodule
