@@ -1,5 +1,6 @@
 module sse_crc32 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         beat_take,
   input  logic         beat_first,
   input  logic [255:0] beat_data,
@@ -61,6 +62,8 @@ module sse_crc32 (
   logic [31:0] state;
   logic        fold;
   logic        fold_first;
+  logic        data_clk;
+  logic        state_clk;
 
   // the data part of a beat is registered and folded into the state in the next cycle
   always_comb begin
@@ -71,9 +74,30 @@ module sse_crc32 (
   end
 
   always_ff @(posedge clk) begin
-    data_term <= data_term_next;
     fold <= beat_take;
     fold_first <= beat_first;
+  end
+
+  // data term and state load only for a fold, because crc shows the held state otherwise
+  sse_icg u_data_icg (
+    .clk(clk),
+    .enable(beat_take),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_term <= data_term_next;
+  end
+
+  sse_icg u_state_icg (
+    .clk(clk),
+    .enable(fold),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     state <= crc;
   end
 

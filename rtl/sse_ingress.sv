@@ -52,6 +52,8 @@ module sse_ingress (
   logic         rd_sop;
   logic         rd_take;
   logic         rx_ready_held;
+  logic         rx_load;
+  logic         rx_clk;
 
   // The synchronized reset clears the ready register one edge after it falls, so the output
   // is also gated with it. Otherwise a beat could be taken at an edge at which the link
@@ -64,16 +66,25 @@ module sse_ingress (
       rx_valid <= 1'b0;
       rx_ready_held <= 1'b0;
     end else begin
-      rx_valid <= phy_rx_valid && phy_rx_ready;
+      rx_valid <= rx_load;
       rx_ready_held <= !wr_flushing && (wr_free >= READY_FREE);
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (phy_rx_valid && phy_rx_ready) begin
-      rx_sop <= phy_rx_sop;
-      rx_data <= phy_rx_data;
-    end
+  // The gate opens on the transfer itself, never on a registered copy of it, so the edge that
+  // takes a beat from the PHY is always clocked.
+  assign rx_load = phy_rx_valid && phy_rx_ready;
+
+  sse_icg u_rx_icg (
+    .clk(link_clk),
+    .enable(rx_load),
+    .test_enable(scan_en),
+    .gated_clk(rx_clk)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    rx_sop <= phy_rx_sop;
+    rx_data <= phy_rx_data;
   end
 
   assign ev_link_rx_beat = rx_valid;
@@ -97,6 +108,7 @@ module sse_ingress (
 
   sse_ingress_decode u_decode (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .rd_valid(rd_valid),
     .rd_data(rd_data),

@@ -1,5 +1,6 @@
 module sse_ingress_decode (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         rd_valid,
@@ -44,12 +45,14 @@ module sse_ingress_decode (
   logic         beat_free;
   logic         beat_consume;
   logic         header_blocked;
+  logic         beat_clk;
 
   // packet in decode
   logic         in_packet;
   logic [3:0]   beat_index;
   logic [15:0]  header_seq;
   logic [143:0] header_mask;
+  logic         header_clk;
   logic         header_accept;
   logic         header_reject;
   logic         body;
@@ -78,12 +81,17 @@ module sse_ingress_decode (
   end
 
   // the header check is made on the way in, so the take decision stays short
-  always_ff @(posedge clk) begin
-    if (rd_take) begin
-      beat_sop <= rd_sop;
-      beat_data <= rd_data;
-      beat_good <= (rd_data[255:248] == PACKET_TYPE) && (|rd_data[143:0]);
-    end
+  sse_icg u_beat_icg (
+    .clk(clk),
+    .enable(rd_take),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_sop <= rd_sop;
+    beat_data <= rd_data;
+    beat_good <= (rd_data[255:248] == PACKET_TYPE) && (|rd_data[143:0]);
   end
 
   assign header_blocked = beat_sop && beat_good && (entries_used[1] || slots_used[5]);
@@ -115,15 +123,26 @@ module sse_ingress_decode (
   always_ff @(posedge clk) begin
     if (header_accept) begin
       beat_index <= 4'd1;
-      header_seq <= beat_data[247:232];
-      header_mask <= beat_data[143:0];
     end else if (body) begin
       beat_index <= beat_index + 4'd1;
     end
   end
 
+  sse_icg u_header_icg (
+    .clk(clk),
+    .enable(header_accept),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_seq <= beat_data[247:232];
+    header_mask <= beat_data[143:0];
+  end
+
   sse_crc32 u_crc (
     .clk(clk),
+    .scan_en(scan_en),
     .beat_take(header_accept || (body && beat_index != 4'd13)),
     .beat_first(header_accept),
     .beat_data(beat_data),
