@@ -80,9 +80,9 @@ module sse_egress #(
   // committed patterns, one place per pattern buffer entry
   logic [1:0]   queue_valid;
   logic         queue_head;
-  logic [4:0]   queue_slot [2];
-  logic [15:0]  queue_seq [2];
-  logic [143:0] queue_mask [2];
+  logic [4:0]   entry_slot [2];
+  logic [15:0]  entry_seq [2];
+  logic [143:0] entry_mask [2];
 
   // LOAD stage
   load_state_t  load_state;
@@ -91,6 +91,9 @@ module sse_egress #(
   logic [15:0]  load_seq;
   logic [143:0] load_mask;
   logic [2:0]   load_flit_index;
+  logic         load_clk;
+  logic         load_mask_load;
+  logic         load_mask_clk;
   logic         load_start;
   logic [143:0] load_live;
   logic         load_any;
@@ -122,6 +125,9 @@ module sse_egress #(
   logic         finder_push;
   logic         finder_done;
   logic         finder_load;
+  logic         finder_step;
+  logic         finder_clk;
+  logic         remaining_clk;
 
   // two UNLOAD candidates in tile order, front first
   logic         front_valid;
@@ -180,6 +186,8 @@ module sse_egress #(
   logic [143:0] candidates;
   logic [143:0] candidates_next;
   logic         candidates_seen;
+  logic         candidates_load;
+  logic         candidates_clk;
   logic         load_waiting;
   logic         load_starving;
   logic         load_expired;
@@ -190,6 +198,8 @@ module sse_egress #(
   logic [143:0] scan_onehot;
   logic         scan_fence;
   logic         scan_step;
+  logic         scan_load;
+  logic         scan_clk;
 
   // fences and records
   logic         record_free;
@@ -198,6 +208,10 @@ module sse_egress #(
   logic [143:0] lane1_onehot;
   logic [143:0] request_onehot;
   logic         lane0_fire;
+  logic         fence_load;
+  logic         fence_clk;
+  logic         fence_tile1_clk;
+  logic         record_clk;
 
   // pattern buffer
   sse_egress_pbuf u_pbuf (
@@ -215,12 +229,30 @@ module sse_egress #(
   // commit queue
   assign load_start = (load_state == LOAD_IDLE) && queue_valid[queue_head];
 
-  always_ff @(posedge clk) begin
-    if (commit_valid) begin
-      queue_slot[commit_entry] <= commit_slot;
-      queue_seq[commit_entry] <= commit_seq;
-      queue_mask[commit_entry] <= commit_mask;
+  // Each entry keeps its registers in its own block, because synthesis cannot map an array
+  // whose elements are written on different clocks.
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_queue
+    logic         queue_clk;
+    logic [4:0]   queue_slot;
+    logic [15:0]  queue_seq;
+    logic [143:0] queue_mask;
+
+    sse_icg u_icg (
+      .clk(clk),
+      .enable(commit_valid && commit_entry == 1'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_slot <= commit_slot;
+      queue_seq <= commit_seq;
+      queue_mask <= commit_mask;
     end
+
+    assign entry_slot[entry] = queue_slot;
+    assign entry_seq[entry] = queue_seq;
+    assign entry_mask[entry] = queue_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -283,21 +315,38 @@ module sse_egress #(
     end
   end
 
+  sse_icg u_load_icg (
+    .clk(clk),
+    .enable(load_start),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_entry <= queue_head;
+    load_slot <= entry_slot[queue_head];
+    load_seq <= entry_seq[queue_head];
+  end
+
   // the mask follows the fences until the header leaves, so the header and the credit count agree
+  assign load_mask_load = load_start || (load_state == LOAD_WAIT);
+
+  sse_icg u_load_mask_icg (
+    .clk(clk),
+    .enable(load_mask_load),
+    .test_enable(scan_en),
+    .gated_clk(load_mask_clk)
+  );
+
+  always_ff @(posedge load_mask_clk) begin
+    load_mask <= load_start ? entry_mask[queue_head] : load_live;
+  end
+
   always_ff @(posedge clk) begin
     if (load_start) begin
-      load_entry <= queue_head;
-      load_slot <= queue_slot[queue_head];
-      load_seq <= queue_seq[queue_head];
-      load_mask <= queue_mask[queue_head];
       load_flit_index <= 3'd0;
-    end else begin
-      if (load_state == LOAD_WAIT) begin
-        load_mask <= load_live;
-      end
-      if (load_take) begin
-        load_flit_index <= load_flit_index + 3'd1;
-      end
+    end else if (load_take) begin
+      load_flit_index <= load_flit_index + 3'd1;
     end
   end
 
@@ -362,14 +411,29 @@ module sse_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finder_load) begin
-      finder_slot <= load_slot;
-      finder_seq <= load_seq;
-      finder_remaining <= load_mask;
-    end else if (finder_push) begin
-      finder_remaining <= finder_live & ~find_first;
-    end
+  sse_icg u_finder_icg (
+    .clk(clk),
+    .enable(finder_load),
+    .test_enable(scan_en),
+    .gated_clk(finder_clk)
+  );
+
+  always_ff @(posedge finder_clk) begin
+    finder_slot <= load_slot;
+    finder_seq <= load_seq;
+  end
+
+  assign finder_step = finder_load || finder_push;
+
+  sse_icg u_remaining_icg (
+    .clk(clk),
+    .enable(finder_step),
+    .test_enable(scan_en),
+    .gated_clk(remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    finder_remaining <= finder_load ? load_mask : (finder_live & ~find_first);
   end
 
   // candidate queue, where an empty pattern leaves a marker that only ends it
@@ -433,6 +497,8 @@ module sse_egress #(
   sse_egress_timer u_unload_timer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .active(front_valid),
     .timeout(timeout),
     .counting(unload_starving),
     .restart(front_pop),
@@ -531,6 +597,7 @@ module sse_egress #(
   sse_egress_credit u_credit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .session_enable(session_enable),
     .session_start(session_start),
     .credit_init(credit_init),
@@ -555,6 +622,7 @@ module sse_egress #(
   ) u_tags (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .alloc_valid(alloc_valid),
     .alloc_tag(alloc_tag),
     .alloc_tile(alloc_tile),
@@ -589,14 +657,30 @@ module sse_egress #(
   // the set is loaded only in LOAD_WAIT, because before it the mask may still be that of the previous pattern
   assign candidates_next = starved & (load_starving ? candidates : {144{load_state == LOAD_WAIT}});
 
-  always_ff @(posedge clk) begin
+  // Outside LOAD_WAIT the set only stays at zero, so its clock runs only in LOAD_WAIT or while
+  // the set is not empty. The reset term clears the set through the data path at reset.
+  assign candidates_load = (load_state == LOAD_WAIT) || candidates_seen || !rst_n;
+
+  sse_icg u_candidates_icg (
+    .clk(clk),
+    .enable(candidates_load),
+    .test_enable(scan_en),
+    .gated_clk(candidates_clk)
+  );
+
+  always_ff @(posedge candidates_clk) begin
     candidates <= candidates_next;
+  end
+
+  always_ff @(posedge clk) begin
     candidates_seen <= |candidates_next;
   end
 
   sse_egress_timer u_load_timer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .active(load_starving),
     .timeout(timeout),
     .counting(load_starving),
     .restart(load_expired),
@@ -622,11 +706,20 @@ module sse_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign scan_load = load_due || scan_step;
+
+  sse_icg u_scan_icg (
+    .clk(clk),
+    .enable(scan_load),
+    .test_enable(scan_en),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
     if (load_due) begin
       scan_left <= candidates & starved;
       scan_tile <= '0;
-    end else if (scan_step) begin
+    end else begin
       scan_left <= {1'b0, scan_left[143:1]};
       scan_tile <= scan_tile + 8'd1;
     end
@@ -655,18 +748,47 @@ module sse_egress #(
   // and a starved tile has no tag to time out
   assign lane0_fire = |(request_onehot & ~fenced);
 
-  always_ff @(posedge clk) begin
+  // fences change only on a fence request, and the reset must clear them
+  assign fence_load = head_fence_valid || lane1_fire || !rst_n;
+
+  sse_icg u_fence_icg (
+    .clk(clk),
+    .enable(fence_load),
+    .test_enable(scan_en),
+    .gated_clk(fence_clk)
+  );
+
+  always_ff @(posedge fence_clk) begin
     if (!rst_n) begin
       fenced <= '0;
-      fence_new_valid <= '0;
     end else begin
       fenced <= fenced | request_onehot | (lane1_fire ? lane1_onehot : 144'd0);
-      fence_new_valid <= {lane1_fire, lane0_fire};
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_new_valid <= '0;
+    end else begin
+      fence_new_valid <= {lane1_fire, lane0_fire};
+    end
+  end
+
+  // fence_new_tile0 stays on the free clock, because synthesis shares its flops with the
+  // copy of head_fence_tile in the reorder buffer
+  always_ff @(posedge clk) begin
     fence_new_tile0 <= head_fence_tile;
+  end
+
+  // the new tile of lane 1 is read only with its valid bit
+  sse_icg u_fence_tile1_icg (
+    .clk(clk),
+    .enable(lane1_fire),
+    .test_enable(scan_en),
+    .gated_clk(fence_tile1_clk)
+  );
+
+  always_ff @(posedge fence_tile1_clk) begin
     fence_new_tile1 <= lane1_tile;
   end
 
@@ -682,12 +804,17 @@ module sse_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane1_fire) begin
-      rec_kind <= unload_timeout ? 2'd3 : 2'd2;
-      rec_seq <= unload_timeout ? front_seq : load_seq;
-      rec_tile <= lane1_tile;
-    end
+  sse_icg u_record_icg (
+    .clk(clk),
+    .enable(lane1_fire),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    rec_kind <= unload_timeout ? 2'd3 : 2'd2;
+    rec_seq <= unload_timeout ? front_seq : load_seq;
+    rec_tile <= lane1_tile;
   end
 
   // events and status

@@ -1,6 +1,7 @@
 module sse_egress_credit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         session_enable,
   input  logic         session_start,
@@ -34,6 +35,7 @@ module sse_egress_credit (
   logic         unload_counted;
   logic [7:0]   unload_counted_tile;
   logic [143:0] unload_onehot;
+  logic         unload_tile_clk;
 
   logic [1:0]   credit_vc0 [144];
   logic [1:0]   credit_vc1 [144];
@@ -49,6 +51,10 @@ module sse_egress_credit (
   logic [1:0]   pending;
 
   logic [3:0]   below_limit;
+  logic         vc0_load;
+  logic         vc1_load;
+  logic         vc0_clk;
+  logic         vc1_clk;
 
   function automatic logic [1:0] next_count(
     input logic [1:0] count,
@@ -96,7 +102,15 @@ module sse_egress_credit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the tile is read only while unload_counted is high
+  sse_icg u_unload_tile_icg (
+    .clk(clk),
+    .enable(unload_sent),
+    .test_enable(scan_en),
+    .gated_clk(unload_tile_clk)
+  );
+
+  always_ff @(posedge unload_tile_clk) begin
     unload_counted_tile <= unload_tile;
   end
 
@@ -118,13 +132,39 @@ module sse_egress_credit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a channel's counters change only at the session start, on a usable return or on a counted send
+  assign vc0_load = session_start || load_counted || (return_usable && !return_vc);
+  assign vc1_load = session_start || unload_counted || (return_usable && return_vc);
+
+  sse_icg u_vc0_icg (
+    .clk(clk),
+    .enable(vc0_load),
+    .test_enable(scan_en),
+    .gated_clk(vc0_clk)
+  );
+
+  sse_icg u_vc1_icg (
+    .clk(clk),
+    .enable(vc1_load),
+    .test_enable(scan_en),
+    .gated_clk(vc1_clk)
+  );
+
+  always_ff @(posedge vc0_clk) begin
     for (int t = 0; t < 144; t++) begin
       if (session_start) begin
         credit_vc0[t] <= credit_init;
-        credit_vc1[t] <= credit_init;
       end else begin
         credit_vc0[t] <= next_count(credit_vc0[t], below_limit[credit_vc0[t]], add_vc0[t], take_vc0[t]);
+      end
+    end
+  end
+
+  always_ff @(posedge vc1_clk) begin
+    for (int t = 0; t < 144; t++) begin
+      if (session_start) begin
+        credit_vc1[t] <= credit_init;
+      end else begin
         credit_vc1[t] <= next_count(credit_vc1[t], below_limit[credit_vc1[t]], add_vc1[t], take_vc1[t]);
       end
     end

@@ -3,6 +3,7 @@ module sse_egress_tags #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         alloc_valid,
   input  logic [$clog2(NUM_TAGS)-1:0] alloc_tag,
@@ -33,7 +34,7 @@ module sse_egress_tags #(
   localparam int TAG_BITS = $clog2(NUM_TAGS);
 
   logic [NUM_TAGS-1:0] tag_busy;
-  logic [7:0]          tag_tile [NUM_TAGS];
+  logic [7:0]          owner_tile [NUM_TAGS];
   logic [NUM_TAGS-1:0] tag_newest;
   logic [NUM_TAGS-1:0] tag_ends_slot;
   logic [NUM_TAGS-1:0] same_tile;
@@ -43,18 +44,33 @@ module sse_egress_tags #(
   logic [31:0]  slot_done;
   logic [31:0]  slot_done_set;
   logic [4:0]   slot_oldest;
+  logic         tile_busy_load;
+  logic         tile_busy_clk;
 
   // tags of the tile being allocated, because only the newest tag of a tile clears its busy bit
   always_comb begin
     for (int k = 0; k < NUM_TAGS; k++) begin
-      same_tile[k] = tag_busy[k] && (tag_tile[k] == alloc_tile);
+      same_tile[k] = tag_busy[k] && (owner_tile[k] == alloc_tile);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      tag_tile[alloc_tag] <= alloc_tile;
+  // each tag keeps its tile in its own block, because synthesis cannot map an array written on several clocks
+  for (genvar tag = 0; tag < NUM_TAGS; tag++) begin : gen_tag
+    logic       tile_clk;
+    logic [7:0] tag_tile;
+
+    sse_icg u_icg (
+      .clk(clk),
+      .enable(alloc_valid && alloc_tag == TAG_BITS'(tag)),
+      .test_enable(scan_en),
+      .gated_clk(tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      tag_tile <= alloc_tile;
     end
+
+    assign owner_tile[tag] = tag_tile;
   end
 
   always_ff @(posedge clk) begin
@@ -101,7 +117,17 @@ module sse_egress_tags #(
     .onehot(free_onehot)
   );
 
-  always_ff @(posedge clk) begin
+  // busy bits change only on a free or an allocation, and the reset must clear them
+  assign tile_busy_load = free_valid || alloc_valid || !rst_n;
+
+  sse_icg u_tile_busy_icg (
+    .clk(clk),
+    .enable(tile_busy_load),
+    .test_enable(scan_en),
+    .gated_clk(tile_busy_clk)
+  );
+
+  always_ff @(posedge tile_busy_clk) begin
     if (!rst_n) begin
       tile_busy <= '0;
     end else begin
