@@ -70,10 +70,18 @@ module sse_regs (
   logic [3:0]  counter_index;
   logic [31:0] counter_value;
   logic [1:0]  word_select;
+  logic        read_load;
+  logic        read_clk;
+  logic        timeout_load;
+  logic        timeout_clk;
+  logic        return_tile_load;
+  logic        return_tile_clk;
+  logic        log_index_load;
+  logic        log_index_clk;
 
   logic [1:0]  event_step [COUNTERS];
   logic [1:0]  event_step_next [COUNTERS];
-  logic [31:0] counter [COUNTERS];
+  logic [31:0] counts [COUNTERS];
 
   // ring handshake
   sse_sync #(.WIDTH(1)) u_ring_req_sync (
@@ -111,10 +119,19 @@ module sse_regs (
   // LOG_DATA0 to LOG_DATA3 sit at 0x22 to 0x25
   assign word_select = ring_address[1:0] ^ 2'b10;
 
-  always_ff @(posedge clk) begin
+  assign read_load = (log_rd_req && log_rd_ack) || access;
+
+  sse_icg u_read_icg (
+    .clk(clk),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (log_rd_req && log_rd_ack) begin
       ring_read_data <= log_rd_data[32 * word_select +: 32];
-    end else if (access) begin
+    end else begin
       ring_read_data <= read_value;
     end
   end
@@ -126,10 +143,7 @@ module sse_regs (
       session_start <= 1'b0;
       session_started <= 1'b0;
       return_enable <= 1'b0;
-      return_tile <= '0;
       credit_init <= 2'd2;
-      timeout <= 16'd1024;
-      log_rd_index <= '0;
     end else begin
       session_start <= 1'b0;
       if (write_access) begin
@@ -147,12 +161,59 @@ module sse_regs (
               credit_init <= ring_write_data[1:0];
             end
           end
-          ADDRESS_TIMEOUT: timeout <= ring_write_data[15:0];
-          ADDRESS_RETURN_TILE: return_tile <= ring_write_data[7:0];
-          ADDRESS_LOG_INDEX: log_rd_index <= ring_write_data[7:0];
           default: ;
         endcase
       end
+    end
+  end
+
+  // register banks of eight bits or more, each clocked for its own write and for the reset
+  assign timeout_load = (write_access && ring_address == ADDRESS_TIMEOUT) || !rst_n;
+  assign return_tile_load = (write_access && ring_address == ADDRESS_RETURN_TILE) || !rst_n;
+  assign log_index_load = (write_access && ring_address == ADDRESS_LOG_INDEX) || !rst_n;
+
+  sse_icg u_timeout_icg (
+    .clk(clk),
+    .enable(timeout_load),
+    .test_enable(scan_en),
+    .gated_clk(timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (!rst_n) begin
+      timeout <= 16'd1024;
+    end else begin
+      timeout <= ring_write_data[15:0];
+    end
+  end
+
+  sse_icg u_return_tile_icg (
+    .clk(clk),
+    .enable(return_tile_load),
+    .test_enable(scan_en),
+    .gated_clk(return_tile_clk)
+  );
+
+  always_ff @(posedge return_tile_clk) begin
+    if (!rst_n) begin
+      return_tile <= '0;
+    end else begin
+      return_tile <= ring_write_data[7:0];
+    end
+  end
+
+  sse_icg u_log_index_icg (
+    .clk(clk),
+    .enable(log_index_load),
+    .test_enable(scan_en),
+    .gated_clk(log_index_clk)
+  );
+
+  always_ff @(posedge log_index_clk) begin
+    if (!rst_n) begin
+      log_rd_index <= '0;
+    end else begin
+      log_rd_index <= ring_write_data[7:0];
     end
   end
 
@@ -172,21 +233,41 @@ module sse_regs (
   assign event_step_next[11] = {1'b0, ev_failed};
   assign event_step_next[12] = ev_fence;
 
+  // a counter is clocked only for a registered event and for the reset
+  // each counter keeps its register in its own block, because synthesis cannot map an array written on several clocks
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
+    logic        counter_clk;
+    logic [31:0] counter;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         event_step[index] <= '0;
-        counter[index] <= '0;
       end else begin
         event_step[index] <= event_step_next[index];
-        counter[index] <= counter[index] + {30'd0, event_step[index]};
       end
     end
+
+    sse_icg u_icg (
+      .clk(clk),
+      .enable((|event_step[index]) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        counter <= '0;
+      end else begin
+        counter <= counter + {30'd0, event_step[index]};
+      end
+    end
+
+    assign counts[index] = counter;
   end
 
   // read multiplexer
   assign counter_index = ring_address[3:0];
-  assign counter_value = counter[counter_index];
+  assign counter_value = counts[counter_index];
 
   assign status_word[0] = session_started;
   assign status_word[1] = ingress_flushing;
