@@ -19,6 +19,9 @@ module sse_link_regs (
   logic [31:0] rx_beats;
   logic [31:0] tx_beats;
   logic [31:0] read_value;
+  logic        read_clk;
+  logic        rx_clk;
+  logic        tx_clk;
 
   // ring handshake
   // both registers are read-only, so a write needs only the acknowledge
@@ -49,24 +52,55 @@ module sse_link_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      ring_read_data <= read_value;
-    end
+  sse_icg u_read_icg (
+    .clk(clk),
+    .enable(access),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ring_read_data <= read_value;
   end
 
-  // counters
+  // counters, each clocked only for a registered beat and for the reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_step <= 1'b0;
       tx_step <= 1'b0;
-      rx_beats <= '0;
-      tx_beats <= '0;
     end else begin
       rx_step <= ev_link_rx_beat;
       tx_step <= ev_link_tx_beat;
-      rx_beats <= rx_beats + {31'd0, rx_step};
-      tx_beats <= tx_beats + {31'd0, tx_step};
+    end
+  end
+
+  sse_icg u_rx_icg (
+    .clk(clk),
+    .enable(rx_step || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(rx_clk)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    if (!rst_n) begin
+      rx_beats <= '0;
+    end else begin
+      rx_beats <= rx_beats + 32'd1;
+    end
+  end
+
+  sse_icg u_tx_icg (
+    .clk(clk),
+    .enable(tx_step || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (!rst_n) begin
+      tx_beats <= '0;
+    end else begin
+      tx_beats <= tx_beats + 32'd1;
     end
   end
 
