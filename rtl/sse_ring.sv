@@ -46,6 +46,12 @@ module sse_ring (
   logic        acknowledged;
   logic        respond;
   logic [31:0] response_data;
+  logic        take;
+  logic        scratch_load;
+  logic        scratch_clk;
+  logic        address_clk;
+  logic        kind_clk;
+  logic        data_clk;
 
   sse_sync #(.WIDTH(1)) u_core_ack_sync (
     .clk(clk),
@@ -86,7 +92,6 @@ module sse_ring (
       ring_out_valid <= 1'b0;
       core_req <= 1'b0;
       link_req <= 1'b0;
-      scratch <= '0;
     end else begin
       case (state)
         EMPTY: begin
@@ -114,9 +119,6 @@ module sse_ring (
               state <= WAIT;
             end
           end else begin
-            if (scratch_selected && is_write) begin
-              scratch <= word[31:0];
-            end
             ring_out_valid <= 1'b1;
             state <= SEND;
           end
@@ -159,16 +161,67 @@ module sse_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == EMPTY && ring_in_valid && ring_in_ready) begin
-      word <= ring_in_data;
-    end else if (respond) begin
+  // RING_SCRATCH, written in EXECUTE and set by the reset
+  assign scratch_load = (state == EXECUTE && scratch_selected && is_write) || !rst_n;
+
+  sse_icg u_scratch_icg (
+    .clk(clk),
+    .enable(scratch_load),
+    .test_enable(scan_en),
+    .gated_clk(scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= word[31:0];
+    end
+  end
+
+  // The word is taken from ring_in on the transfer itself, so the edge that takes a ring word
+  // is always clocked. Node number and address are loaded only there, kind and the zero
+  // field also at a response, and the data also at a read response.
+  assign take = state == EMPTY && ring_in_valid && ring_in_ready;
+
+  sse_icg u_address_icg (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    word[61:56] <= ring_in_data[61:56];
+    word[47:32] <= ring_in_data[47:32];
+  end
+
+  sse_icg u_kind_icg (
+    .clk(clk),
+    .enable(take || respond),
+    .test_enable(scan_en),
+    .gated_clk(kind_clk)
+  );
+
+  always_ff @(posedge kind_clk) begin
+    if (take) begin
+      word[63:62] <= ring_in_data[63:62];
+      word[55:48] <= ring_in_data[55:48];
+    end else begin
       word[63:62] <= {1'b1, is_write};
       word[55:48] <= '0;
-      if (!is_write) begin
-        word[31:0] <= response_data;
-      end
     end
+  end
+
+  sse_icg u_data_icg (
+    .clk(clk),
+    .enable(take || (respond && !is_write)),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    word[31:0] <= take ? ring_in_data[31:0] : response_data;
   end
 
 endmodule
