@@ -1,8 +1,7 @@
 module sse_fifo_2clk #(
   parameter int SIDE_WIDTH = 1
 ) (
-  // low where an instance leaves it open, so that its gates then follow their enables in shift too
-  input  logic                  scan_en = 1'b0,
+  input  logic                  scan_en,
 
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,

@@ -90,6 +90,7 @@ module sse_ingress (
   assign ev_link_rx_beat = rx_valid;
 
   sse_fifo_2clk #(.SIDE_WIDTH(1)) u_fifo (
+    .scan_en(scan_en),
     .wr_clk(link_clk),
     .wr_rst_n(link_rst_n),
     .wr_valid(rx_valid),
