@@ -137,3 +137,22 @@ command = "make check-views"
 says = "func_ff_early: phy_rx_ready clock-to-output"
 needs = ["build/sse/6_final.spef", "build/sse/6_final.odb"]
 release = true
+
+# clock gating hazards of release 2.0
+[[fault]]
+name = "gate_reset_term_removed"
+patch = "tests/faults/gate_reset_term_removed.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "pipeline_gate_late"
+patch = "tests/faults/pipeline_gate_late.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "macro_write_gate_read_enable"
+patch = "tests/faults/macro_write_gate_read_enable.patch"
+fails = "bench"
+release = true
