@@ -44,7 +44,10 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 # macro clock pins off the tree
 # The tree builder would give the 22 macros a tree of their own, clocked well before the
 # registers. Their clock pins are taken off here and joined to the register tree below.
+# A pin behind its own clock gate stays on the gate, and the gate's clock pin is taken off
+# in its place, so that the macro keeps its place in the tree.
 set macro_clocks {}
+set macro_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -54,11 +57,16 @@ foreach inst [$block getInsts] {
             continue
         }
         set term [$inst findITerm [get_property $pin lib_pin_name]]
-        lappend macro_clocks [list $term [$term getNet]]
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set term [[$driver getInst] findITerm CLK]
+            incr macro_gates
+        }
+        lappend macro_clocks [list $inst $term [$term getNet]]
         $term disconnect
     }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree, $macro_gates of them through their gates"
 
 # clock tree
 # LVT buffers only, so the tree sees one flavour at every corner
@@ -186,8 +194,8 @@ puts "cts: $leaf_splits leaf buffers added to split leaves wider than 60 um"
 set leaves_of [dict create]
 set pins_of [dict create]
 foreach entry $macro_clocks {
-    lassign $entry term net
-    dict lappend pins_of [list [[$term getInst] getName] [$net getName]] $term
+    lassign $entry inst term net
+    dict lappend pins_of [list [$inst getName] [$net getName]] $term
 }
 set macro_buffers 0
 dict for {key terms} $pins_of {

@@ -60,6 +60,39 @@ set density [expr {$floor + (1.0 - $floor) * 0.2 + 0.01}]
 puts "place: density $density over a floor of $floor"
 global_placement -timing_driven -routability_driven -density $density
 
+# macro clock gates beside their pins
+# A gate on a macro clock pin is set just outside the macro's edge at that pin, so that
+# its output wire stays short. Legalization later takes it to the nearest free site.
+set macro_gates 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || ![$term isInputSignal]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set gate [$driver getInst]
+        lassign [$term getAvgXY] found pin_x pin_y
+        set width [[$gate getMaster] getWidth]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set gate_x [expr {[$box xMin] - $width}]
+        } else {
+            set gate_x [$box xMax]
+        }
+        $gate setLocation $gate_x $pin_y
+        $gate setPlacementStatus PLACED
+        incr macro_gates
+    }
+}
+puts "place: $macro_gates macro clock gates set beside their pins"
+
 # chain membership by clock
 source flow/chains.tcl
 set dbu [$block getDbUnitsPerMicron]
