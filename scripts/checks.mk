@@ -21,9 +21,13 @@ ECO_HOLD_DIR := build/checks/eco_hold
 ECO_HOLD_PS ?= 30
 ECO_GATE_START_SPEF ?= $(OUT_DIR)/6_eco_start.spef
 ECO_GATE_LOG ?= $(OUT_DIR)/logs/6_eco.log
+# The idle bound of release 2.0 is a quarter of the idle figure of the release 1.1 block, and
+# stays unset here until that figure is entered. Until then check-idle stops with an error.
+IDLE_BOUND_MW ?= UNSET_ENTER_QUARTER_OF_RELEASE_1.1_IDLE_MW
+IDLE_BAD_BOUND_MW ?= 0.001
 
 .PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-eco-gate check-eco-bad \
-    check-eco-hold-bad check-own-bad
+    check-eco-hold-bad check-own-bad check-idle check-idle-bad
 
 check-xprop:
 	status=0; \
@@ -39,6 +43,9 @@ check-latency:
 	scripts/latency_check.sh || status=1; \
 	for netlist in $(LATENCY_NETLISTS); do scripts/latency_check.sh $$netlist || status=1; done; \
 	exit $$status
+
+check-idle:
+	scripts/idle_power.sh $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef $(IDLE_BOUND_MW)
 
 check-vt:
 	python3 scripts/vt_mix.py $(CHECK_ODB)
@@ -102,6 +109,18 @@ check-eco-hold-bad:
 expect_exit = $(3) > $(BAD_DIR)/$(1).log 2>&1; status=$$?; tail -n 1 $(BAD_DIR)/$(1).log; \
     [ $$status -eq $(2) ] || echo "$(1): exit $$status, expected $(2)" >> $(BAD_DIR)/missed; \
     [ -z '$(4)' ] || grep -q '$(4)' $(BAD_DIR)/$(1).log || echo "$(1): no line with '$(4)'" >> $(BAD_DIR)/missed
+
+# The idle power script must fail on a bound below the block's figure, and stop with an error
+# on a missing parasitics file and on a netlist that does not build.
+check-idle-bad:
+	@mkdir -p $(BAD_DIR)
+	@rm -f $(BAD_DIR)/missed $(BAD_DIR)/idle_*.log
+	@echo "not a netlist" > $(BAD_DIR)/unreadable.v
+	@$(call expect_exit,idle_over_bound,1,scripts/idle_power.sh $(OUT_DIR)/6_final.v $(OUT_DIR)/6_final.spef $(IDLE_BAD_BOUND_MW),^idle_power_mw .* bound $(IDLE_BAD_BOUND_MW) FAIL$$)
+	@$(call expect_exit,idle_no_spef,2,scripts/idle_power.sh $(OUT_DIR)/6_final.v $(BAD_DIR)/missing.spef 1000,idle_power ERROR no parasitics)
+	@$(call expect_exit,idle_unreadable,2,scripts/idle_power.sh $(BAD_DIR)/unreadable.v $(OUT_DIR)/6_final.spef 1000,idle_power ERROR iverilog failed)
+	@if [ -s $(BAD_DIR)/missed ]; then cat $(BAD_DIR)/missed; echo "check-idle-bad FAIL"; exit 1; fi
+	@echo "check-idle-bad PASS"
 
 check-own-bad:
 	@rm -rf $(BAD_DIR)
