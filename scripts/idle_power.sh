@@ -113,6 +113,7 @@ grep -q -E '\.spef line [0-9]+, .* not found' "$work/power.log" &&
     error "the parasitics do not fit the netlist: $(grep -m 1 -E '\.spef line [0-9]+, .* not found' "$work/power.log")"
 grep '^idle_power: no Liberty' "$work/power.log" | sort -u | head -n 3
 grep -q '^idle_power: cells without Liberty 0$' "$work/power.log" || error "cells without Liberty, see $work/power.log"
+grep '^idle_power: physical cells' "$work/power.log"
 
 # figures
 python3 - "$work" "$bound" "$started" "${macros[*]}" <<'EOF'

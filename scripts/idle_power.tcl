@@ -70,11 +70,17 @@ set left [open $work/unannotated.txt w]
 puts $table "instance\tcell\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
 set count 0
 set missing 0
+set physical 0
 foreach inst [sta::network_leaf_instances] {
     set cell [get_property $inst ref_name]
+    # tap and other physical cells have neither Liberty nor signal pins
     if {[$inst liberty_cell] eq "NULL"} {
-        puts "idle_power: no Liberty for $cell"
-        incr missing
+        if {[llength [get_pins -quiet -of_objects $inst]]} {
+            puts "idle_power: no Liberty for $cell"
+            incr missing
+        } else {
+            incr physical
+        }
         continue
     }
     set figures [lmap watts [sta::instance_power $inst [sta::cmd_scene]] {format %.6e [expr {$watts * 1e3}]}]
@@ -93,5 +99,6 @@ close $table
 close $left
 puts "idle_power: pins $count"
 puts "idle_power: cells without Liberty $missing"
+puts "idle_power: physical cells $physical"
 
 report_power -digits 6 > $work/report_power.txt
