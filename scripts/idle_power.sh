@@ -18,6 +18,7 @@ bound=$3
 for tool in iverilog vvp python3 perl timeout sta; do
     command -v "$tool" >/dev/null || error "$tool not found"
 done
+[ -x /usr/bin/time ] || error "/usr/bin/time not found"
 [ -n "${LIBS_TT:-}" ] || error "LIBS_TT is not set; run through make check-idle"
 for lib in $LIBS_TT; do
     [ -f "$lib" ] || error "Liberty $lib not found"
