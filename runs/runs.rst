@@ -229,3 +229,12 @@ Runs
      - not run
      - not run
      - 14,313.44 (synthesis, macros included)
+   * - :doc:`21_idle_power`
+     - the commit of this record
+     - idle power script: trials on the synthesized netlist (38.72 mW, no parasitics) and on the clock tree database of a 1.1 build with placement parasitics (148.29 mW, 100% of pins annotated); bad inputs fail
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
