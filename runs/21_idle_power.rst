@@ -37,49 +37,118 @@ checks that ``fab_tx_send``, ``phy_tx_valid``, ``ring_out_valid`` and ``scan_out
 low and ``fab_rx_accept`` and ``phy_rx_ready`` stay high, and the script stops on any
 miss.
 
+Routed release block of a 1.1 build
+-----------------------------------
+
+A build of the release 1.1 commit 0424f66 in a folder of its own (``REL11`` below)
+reached the release block's final database at 23:09 UTC. Its ``6_final.v`` is the netlist of the release runs
+of 1.0.1 and 1.1 (SHA-256 ``d36e195c...``). The ECO block ``sse_eco1``, which is the
+release 1.1 block, was still being built when this record was written, so the idle figure
+of release 1.1 and with it ``IDLE_BOUND_MW`` are still to be entered. The ECO adds 36
+cells to this block and reroutes 114 nets, which should change little at idle.
+
+.. code-block:: text
+
+   $ make check-idle OUT_DIR=$REL11/sse IDLE_BOUND_MW=1000
+   idle_power: simulation 44.87 s, 446 MB
+   idle_activity: 70835 nets, 4833635 value changes, window 1200 to 3200 ns (2000 ns), 43359 nets held unknown
+   idle_power: sta constraints session 57.93 s, 866 MB
+   idle_power: sta power session 44.64 s, 1172 MB
+   idle_power: 242496 of 242496 pins annotated from the dump (100.00%)
+   idle_power: total 148.1174 mW, internal 139.6184, switching 5.5640, leakage 2.9350
+   idle_power: groups sequential 10.6238, combinational 0.0587, clock 12.4731, macro 124.9618 mW (22 macros)
+   idle_power_mw 148.1174 bound 1000 PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Each (mW)
+     - Sum (mW)
+   * - ``fakeregfile_128x64`` (expect store, reorder buffer)
+     - 12
+     - 5.918 clock pins, 0.129 leakage
+     - 72.56
+   * - ``fakeregfile_64x64`` (ingress and return FIFOs)
+     - 8
+     - 5.649 clock pins, 0.129 leakage
+     - 46.22
+   * - ``fakeram_256x64`` (fail log)
+     - 2
+     - 2.959 clock pin, 0.129 leakage
+     - 6.18
+   * - clock tree buffers and inverters
+     -
+     -
+     - 12.47
+   * - flops and other cells
+     -
+     -
+     - 10.68
+
+The 20 largest instances are the 12 macros of 128x64 and the 8 of 64x64. The clock pin
+figures are those of the sign-off power check of release 1.1 on its workload (71.0, 45.2
+and 5.9 mW), because the fakeram Liberty charges every clock edge whatever the enables
+do. With the fixed macro figures (27.6 mW) the block would draw 175.7 mW at idle.
+
+.. code-block:: text
+
+   $ make check-idle-bad OUT_DIR=$REL11/sse IDLE_BAD_BOUND_MW=37.03
+   idle_power_mw 148.1174 bound 37.03 FAIL
+   idle_power ERROR no parasitics build/checks/bad/missing.spef
+   idle_power ERROR iverilog failed, see build/checks/idle_power/build.log: build/checks/bad/unreadable.v:1: syntax error
+   check-idle-bad PASS
+
+A quarter of the figure (37.03 mW) fails with exit 1, and a missing SPEF and a netlist
+that does not build stop with exit 2.
+
 Trials
 ------
 
-The routed block was not available while the script was written. It was tried on the
-synthesized netlist of this commit with a SPEF that holds one net, and on the clock tree
-database of a build of the release 1.1 commit (``5_cts.odb``, written out by
-``write_verilog`` with ``estimate_parasitics -placement -spef_file``).
+Before the routed block was built the script was tried on the synthesized netlist of this
+commit with a SPEF that holds one net, and on the clock tree database of the same 1.1
+build (``5_cts.odb``, written out by ``write_verilog`` and ``estimate_parasitics
+-placement -spef_file``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (mW)
      - synthesized netlist, no parasitics
-     - 1.1 build, clock tree, placement parasitics
+     - clock tree, placement parasitics
+     - routed release block
    * - pins annotated
      - 203,091 of 203,091
      - 240,580 of 240,580
+     - 242,496 of 242,496
    * - total
      - 38.72
      - 148.29
+     - 148.12
    * - internal / switching / leakage
      - 35.81 / 0 / 2.91
      - 139.62 / 5.73 / 2.93
+     - 139.62 / 5.56 / 2.94
    * - sequential / combinational / clock / macro
      - 12.78 / 0.04 / 0.03 / 25.87
      - 10.62 / 0.06 / 12.65 / 124.96
+     - 10.62 / 0.06 / 12.47 / 124.96
    * - run time
      - 222 s
      - 272 s
+     - 161 s
 
-On the clock tree database each 128x64 macro draws 5.918 mW at its two clock pins, each
-64x64 macro 5.649 mW and each log macro 2.959 mW, plus 0.129 mW of leakage, which is the
-split of the sign-off power check of release 1.1 (71.0, 45.2 and 5.9 mW). Without a clock
-tree the clock port's slew caps the clock pins' transition rate, so the synthesized
-netlist gives no usable figure.
+Without a clock tree the clock port's slew caps the clock pins' transition rate, so the
+synthesized netlist gives no usable figure.
 
 Weaknesses
 ----------
 
-- 42,666 of 69,877 nets are unknown in the window, behind flops without a reset and
-  macro outputs that are never read. They count as low. The clock pin energy of an ASAP7
-  flop depends on ``D``, and with every such flop started at 1 instead the trial gives
-  149.64 mW (+1.35 mW, all in the flops).
+- 43,359 of 70,835 nets of the routed block are unknown in the window, behind flops
+  without a reset and macro outputs that are never read. They count as low. The clock pin
+  energy of an ASAP7 flop depends on ``D``, and with every such flop started at 1 instead
+  the clock tree trial gives 149.64 mW (+1.35 mW, all in the flops).
 - Sign-off simulates in Verilator from a random start, and reads the layout database with
   its own extraction, which sets via resistances that the flow's extraction leaves out.
   The script reads the netlist and the flow's SPEF, so its figure can differ from what the

@@ -231,7 +231,7 @@ Runs
      - 14,313.44 (synthesis, macros included)
    * - :doc:`21_idle_power`
      - the commit of this record
-     - idle power script: trials on the synthesized netlist (38.72 mW, no parasitics) and on the clock tree database of a 1.1 build with placement parasitics (148.29 mW, 100% of pins annotated); bad inputs fail
+     - idle power script on the routed release block of a 1.1 build: 148.12 mW less the fixed macro figures (124.96 mW in the macros), 100% of pins annotated; a quarter of it fails, a missing SPEF stops with an error; the ECO block of 1.1 was not yet built
      - not run
      - not run
      - not run
