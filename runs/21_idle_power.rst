@@ -37,27 +37,29 @@ checks that ``fab_tx_send``, ``phy_tx_valid``, ``ring_out_valid`` and ``scan_out
 low and ``fab_rx_accept`` and ``phy_rx_ready`` stay high, and the script stops on any
 miss.
 
-Routed release block of a 1.1 build
------------------------------------
+Release 1.1 block
+-----------------
 
-A build of the release 1.1 commit 0424f66 in a folder of its own (``REL11`` below)
-reached the release block's final database at 23:09 UTC. Its ``6_final.v`` is the netlist of the release runs
-of 1.0.1 and 1.1 (SHA-256 ``d36e195c...``). The ECO block ``sse_eco1``, which is the
-release 1.1 block, was still being built when this record was written, so the idle figure
-of release 1.1 and with it ``IDLE_BOUND_MW`` are still to be entered. The ECO adds 36
-cells to this block and reroutes 114 nets, which should change little at idle.
+A build of the release 1.1 commit 0424f66 in a folder of its own (``REL11`` below) wrote
+the final database of the ECO block ``sse_eco1``, the release 1.1 block, at 23:32 UTC, and
+that of the release block ``sse`` at 23:09 UTC (its ``6_final.v`` is the netlist of the
+release runs of 1.0.1 and 1.1, SHA-256 ``d36e195c...``).
 
 .. code-block:: text
 
-   $ make check-idle OUT_DIR=$REL11/sse IDLE_BOUND_MW=1000
-   idle_power: simulation 44.87 s, 446 MB
-   idle_activity: 70835 nets, 4833635 value changes, window 1200 to 3200 ns (2000 ns), 43359 nets held unknown
-   idle_power: sta constraints session 57.93 s, 866 MB
-   idle_power: sta power session 44.64 s, 1172 MB
-   idle_power: 242496 of 242496 pins annotated from the dump (100.00%)
-   idle_power: total 148.1174 mW, internal 139.6184, switching 5.5640, leakage 2.9350
-   idle_power: groups sequential 10.6238, combinational 0.0587, clock 12.4731, macro 124.9618 mW (22 macros)
-   idle_power_mw 148.1174 bound 1000 PASS
+   $ make check-idle OUT_DIR=$REL11/sse_eco1 IDLE_BOUND_MW=1000
+   idle_power: simulation 93.48 s, 446 MB
+   idle_activity: 70871 nets, 4833671 value changes, window 1200 to 3200 ns (2000 ns), 43362 nets held unknown
+   idle_power: sta constraints session 51.63 s, 866 MB
+   idle_power: sta power session 40.14 s, 1172 MB
+   idle_power: 242609 of 242609 pins annotated from the dump (100.00%)
+   idle_power: total 148.1177 mW, internal 139.6184, switching 5.5643, leakage 2.9350
+   idle_power: groups sequential 10.6238, combinational 0.0587, clock 12.4734, macro 124.9618 mW (22 macros)
+   idle_power_mw 148.1177 bound 1000 PASS
+
+The idle figure of release 1.1, less the fixed macro figures, is therefore 148.12 mW, and
+the bound of release 2.0 a quarter of it, 37.03 mW. The release block ``sse`` of the same
+build gives 148.1174 mW (242,496 pins, all annotated).
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +96,19 @@ do. With the fixed macro figures (27.6 mW) the block would draw 175.7 mW at idle
 
 .. code-block:: text
 
-   $ make check-idle-bad OUT_DIR=$REL11/sse IDLE_BAD_BOUND_MW=37.03
-   idle_power_mw 148.1174 bound 37.03 FAIL
+   $ make check-idle-bad OUT_DIR=$REL11/sse_eco1 IDLE_BAD_BOUND_MW=37.03
+   idle_power_mw 148.1177 bound 37.03 FAIL
    idle_power ERROR no parasitics build/checks/bad/missing.spef
    idle_power ERROR iverilog failed, see build/checks/idle_power/build.log: build/checks/bad/unreadable.v:1: syntax error
    check-idle-bad PASS
 
-A quarter of the figure (37.03 mW) fails with exit 1, and a missing SPEF and a netlist
-that does not build stop with exit 2.
+The bound of release 2.0 fails on the 1.1 block with exit 1, and a missing SPEF and a
+netlist that does not build stop with exit 2.
 
 Trials
 ------
 
-Before the routed block was built the script was tried on the synthesized netlist of this
+Before the routed blocks were built the script was tried on the synthesized netlist of this
 commit with a SPEF that holds one net, and on the clock tree database of the same 1.1
 build (``5_cts.odb``, written out by ``write_verilog`` and ``estimate_parasitics
 -placement -spef_file``).
@@ -117,11 +119,11 @@ build (``5_cts.odb``, written out by ``write_verilog`` and ``estimate_parasitics
    * - Figure (mW)
      - synthesized netlist, no parasitics
      - clock tree, placement parasitics
-     - routed release block
+     - release 1.1 block
    * - pins annotated
      - 203,091 of 203,091
      - 240,580 of 240,580
-     - 242,496 of 242,496
+     - 242,609 of 242,609
    * - total
      - 38.72
      - 148.29
@@ -137,7 +139,7 @@ build (``5_cts.odb``, written out by ``write_verilog`` and ``estimate_parasitics
    * - run time
      - 222 s
      - 272 s
-     - 161 s
+     - 198 s
 
 Without a clock tree the clock port's slew caps the clock pins' transition rate, so the
 synthesized netlist gives no usable figure.
@@ -145,7 +147,7 @@ synthesized netlist gives no usable figure.
 Weaknesses
 ----------
 
-- 43,359 of 70,835 nets of the routed block are unknown in the window, behind flops
+- 43,362 of 70,871 nets of the 1.1 block are unknown in the window, behind flops
   without a reset and macro outputs that are never read. They count as low. The clock pin
   energy of an ASAP7 flop depends on ``D``, and with every such flop started at 1 instead
   the clock tree trial gives 149.64 mW (+1.35 mW, all in the flops).

@@ -231,7 +231,7 @@ Runs
      - 14,313.44 (synthesis, macros included)
    * - :doc:`21_idle_power`
      - the commit of this record
-     - idle power script on the routed release block of a 1.1 build: 148.12 mW less the fixed macro figures (124.96 mW in the macros), 100% of pins annotated; a quarter of it fails, a missing SPEF stops with an error; the ECO block of 1.1 was not yet built
+     - idle power script on the release 1.1 block (``sse_eco1`` of a build of 0424f66): 148.12 mW less the fixed macro figures (124.96 mW in the macros), 100% of pins annotated; the 2.0 bound of a quarter (37.03 mW) fails, a missing SPEF stops with an error
      - not run
      - not run
      - not run
