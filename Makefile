@@ -350,7 +350,7 @@ check-views:
 # sign-off beside the checks that sign-off does not make, the hand-off and the clock table; every step runs,
 # and any failure fails the target. The two read the built block and write separate folders.
 OWN_CHECKS := check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-views check-abstract \
-    handoff clock-ports
+    check-idle handoff clock-ports
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -238,3 +238,12 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`22_idle_power`
+     - the commit of this record
+     - idle power script on the release 1.1 block (``sse_eco1`` of a build of 0424f66): 148.12 mW less the fixed macro figures (124.96 mW in the macros), 100% of pins annotated; the 2.0 bound of a quarter (37.03 mW) fails, a missing SPEF stops with an error
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
