@@ -251,6 +251,44 @@ dict for {key terms} $pins_of {
 }
 detailed_placement
 
+# fabric accept registers a buffer later
+# The two UNLOAD candidates (u_egress.front_* and back_*) load from fab_tx_accept in the
+# same cycle, at the end of the block's longest input path, and the gated subtrees put the
+# mean arrival that port budgets count from behind their leaves. Their clock pins are taken
+# a buffer below their leaves, which moves them towards that mean.
+set late_terms [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_egress\.(front|back)_} [$inst getName]]} {
+        continue
+    }
+    set term [$inst findITerm CLK]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        dict lappend late_terms [[$term getNet] getName] $term
+    }
+}
+set late_buffers 0
+dict for {name terms} $late_terms {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkbuf_late_$late_buffers]
+    set branch [odb::dbNet_create $block clknet_late_$late_buffers]
+    incr late_buffers
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach term $terms {
+        $term disconnect
+        $term connect $branch
+        lassign [centre_of [$term getInst]] term_x term_y
+        incr x $term_x
+        incr y $term_y
+    }
+    $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+    $buffer setPlacementStatus PLACED
+}
+puts "cts: [dict size $late_terms] leaves of the fabric accept registers behind $late_buffers buffers"
+detailed_placement
+
 # trunk rule
 # Double width is not in the width tables of M4 to M7 (0.024 then 0.12 um, 0.032 then 0.16 um),
 # so the trunk takes double spacing at the minimum width.
