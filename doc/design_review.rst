@@ -9,7 +9,9 @@ the test or run that covers it. Tests are runs of the top-level testbench (named
 recorded under ``runs/``. Cases R1 to R6 come from a second reading of the plan, and M1 and
 M2 from the protocol models. Cases C1 to C4 come from the review of release 1.1 (fail log
 clear and ring reset fix, made as a functional ECO on the routed block of release 1.0.1),
-whose bench cases are in the patched testbench of ``eco/tb.patch``.
+whose bench cases were in the patched testbench of that release and are in the testbench of
+release 2.0. Cases P1 to P5 come from the review of release 2.0 (power recovery by clock
+gating).
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +197,7 @@ whose bench cases are in the patched testbench of ``eco/tb.patch``.
      - ``reset_link``: a ring reset during a ``LOG_DATA`` read stalled by 240 records, then
        a ``RETURN_TILE`` write and read back. On the frozen RTL the read back returns 0
        (run record "Release 1.1 trial ECO"); release fault ``eco1_read_not_dropped`` of
-       ``sse_eco1`` (not yet run)
+       ``sse_eco1``, caught in the release run of 1.1
    * - C3
      - A cell list with only the count and overflow gating writes a record that meets the
        clear at the old index while the count becomes 1, and drops it when the log is full.
@@ -204,7 +206,7 @@ whose bench cases are in the patched testbench of ``eco/tb.patch``.
        ECO gates follow the patched RTL.
      - ``equiv`` of ``sse_eco1`` against the synthesis of the patched copy; ``log`` with
        records in the clear's own cycle at 4 to 8 cycles after the last beat and against a
-       full log; release fault ``eco1_clear_left_out`` (not yet run)
+       full log; release fault ``eco1_clear_left_out``, caught in the release run of 1.1
    * - C4
      - Goals derived from the change alone fail ``goals``: the router reroutes neighbours
        and cut ends, and hold repair adds cells that the change does not predict.
@@ -213,4 +215,53 @@ whose bench cases are in the patched testbench of ``eco/tb.patch``.
        rebuilt start database, with the margin of the plan ("Release 1.1 ECO").
      - run record "Release 1.1 trial ECO" (trial 4: 36 cells added, 114 nets rerouted);
        goals of ``signoff/sse_eco1.toml`` (at most 41 and 171; nothing removed, resized or
-       moved), not yet judged by a whole sign-off run
+       moved), met in the release run of 1.1
+   * - P1
+     - The plan took 27.6 mW of release 1.1's 180.1 mW as macro power. The power check puts
+       152.7 mW in the macros, because the macro Liberty charges 1.345 pJ on each edge of
+       each of the 42 macro clock pins whatever the enables do (122.1 mW). With the macro
+       clocks ungated, a 10% cut needed 66% of the cells' 27.4 mW.
+     - high
+     - Every macro clock pin has its own gate on its access enable. The goals are derived
+       from the real split: 126.0 mW on the workload and 24.7 mW in the standard cells.
+     - run record "Power breakdown of release 1.1"; goals ``power_mw`` and
+       ``cell_power_mw`` of ``signoff/sse.toml``; run record "Clock gating trials" (macro
+       group 125.1 to 12.7 mW at the clock tree)
+   * - P2
+     - A unit gate with a registered enable stops the edge on which a port register loads:
+       after an idle gap a header arrives with ``phy_rx_ready`` high, the edge is stopped,
+       and the packet is lost although the PHY saw it accepted.
+     - high
+     - No gate stops the edge on which a port register or the first register behind a
+       synchronizer loads. A bank gate's enable is the load condition of the same cycle
+       (the PHY input gate opens on ``phy_rx_valid && phy_rx_ready``), and no unit gate is
+       used.
+     - every bench run sends its first packet, flit and ring request after an idle period;
+       release fault ``pipeline_gate_late`` (the PHY input gate on the registered transfer:
+       12 of 12 runs fail)
+   * - P3
+     - Keeping the outline of release 1.1 was expected to leave the starting utilization
+       near 45%, below the floor of 47%.
+     - medium
+     - The outline is derived again from the first synthesis at 48% with the same shape.
+       The gated RTL synthesizes to 13,932 um2, because the tag table and side column keep
+       their selects, which puts the 1.1 outline at 47.1%; the floorplan script, which
+       steps the core in 2.16 um, keeps it.
+     - run record "Clock gating trials"; utilization check of ``make signoff``
+   * - P4
+     - A mutant that forces a gate's enable on was to be called equivalent. Once the hold
+       multiplexer is gone a holding bank loads every cycle, so such survivors hide real
+       weaknesses.
+     - medium
+     - A survivor is a weakness, listed with the case that would catch it, and the case is
+       added when the testbench is unlocked after the release.
+     - mutants of the locked testbench (29 of 30, 19 of 20); survivors and the reset-term
+       misses listed in run record "Clock gating trials"
+   * - P5
+     - The idle script was to run on the 1.1 block in ``make signoff``, but main cannot
+       build that block after the fold, so the check could not run.
+     - medium
+     - The 1.1 idle figure is measured once on a build of its release commit and recorded.
+       The bound (a quarter, 37.03 mW) is fixed, and the script judges only the 2.0 block.
+     - run record "Idle power of release 1.1"; ``check-idle`` in ``make signoff``;
+       ``check-idle-bad`` (the 1.1 block fails the bound)
