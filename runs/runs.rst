@@ -247,3 +247,12 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`23_gating_trials`
+     - d2be0d5, b6718b3, ef1bf57
+     - clock tree and global route of the gated RTL: macro gates alone, every gate, gates cloned, fabric accept registers a buffer later
+     - +25.4 ps at global route (trial 4)
+     - 0
+     - +10.0 ps at global route (trial 4)
+     - 0
+     - not run
+     - 13,932 (synthesis, macros included)
