@@ -62,6 +62,12 @@ Trial 3 cloned the large gates so that no gate drives more than 32 flops. The me
 arrival fell to 298 ps, but the fabric accept registers stood 13 ps ahead of it instead of
 5, and setup and hold both got worse, so it was stopped at global route.
 
+Trial 2 was taken on through ``make -j3 THREADS=4 signoff`` from its global route, to see
+the rest of the flow on the gated block. Detailed routing ended with 0 violations in 32
+minutes at 8 threads. The flow's ECO stage then added 8 cells, moved 6 output buffers to
+their pins and routed to 0 markers, but its end gate failed on setup (-13.8 ps at SS, hold
++5.1 ps at FF), so the make stopped there as it must.
+
 Trial 4 keeps the tree of trial 2 and takes the clock pins of ``u_egress.front_*`` and
 ``back_*`` (352 flops on 59 leaves) through one BUFx4 below their leaf. They then arrive
 24 ps after the mean on average and 36 ps at most, inside the port skew limit of 45.5 ps,
