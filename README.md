@@ -36,13 +36,25 @@ Release 2.0 is the next base: the function of release 1.1 folded into the RTL, w
 same ports, registers and pin order, and its power recovered by clock gates on every
 macro clock pin and on the idle register banks (plan, "Power").
 
-- Done: the change of release 1.1 is folded into `rtl/`, the testbench is the
-  specification's locked one, and bench (12 runs), coverage (938 of 938 lines, 416 of 416
-  branches) and mutants (30 of 30, 20 of 20) pass on it (runs/20_fold.rst). The ECO of
-  release 1.1 (its patches, scripts, configuration, views and faults) has left main.
-- Open: the power breakdown of release 1.1, the idle power script, the clock gates, the
-  outline, the flow through the gates, closure at both power goals, the release faults of
-  the gating, the hand-off and the release run. The RTL of 2.0 is not frozen.
+- Done: the change of release 1.1 is folded into `rtl/` and the testbench is the
+  specification's locked one (runs/20_fold.rst). The ECO of release 1.1 has left main. The
+  power of the 1.1 block is broken down by unit, macro clock pin and register bank
+  (runs/21_breakdown_1_1.rst), its idle power is 148.12 mW less the fixed macro figures, and
+  `scripts/idle_power.sh` judges the 2.0 block against a bound of 37.03 mW in `make signoff`
+  (runs/22_idle_power.rst). The RTL has a clock gate on each of the 42 macro clock pins and
+  on the idle register banks (134 gates), with bench 17 of 17, coverage 971 of 971 lines and
+  410 of 410 branches, and mutants 29 of 30 and 19 of 20; the two survivors and two reset
+  terms that the locked bench misses are listed with the cases that would catch them
+  (runs/23_gating_trials.rst). `signoff/sse.toml` has the two power goals and three release
+  faults of the gating. At the clock tree the estimate is 15.3 mW in the cells and 12.7 mW
+  in the macros, fixed figures aside. CI on bacc0b4: 6 passed, 0 failed, in about 19
+  minutes beside two flow runs.
+- Open: the first full pass of `make signoff` on ef1bf57 routed the block with 0 violations,
+  but the flow's ECO stage ends at -8.2 ps of setup at SS (the log read select into
+  `u_regs.ring_read_data` and one path between the fabric accept registers), so the make
+  stopped there. Closure at every limit and at both power goals, the outline and clock
+  table in the integration notes, power recovery, the hand-off, the release faults and the
+  release run are open. The RTL of 2.0 is not frozen.
 
 ## Targets of release 1.1 against measured results
 
@@ -87,8 +99,8 @@ late and early Liberty for both modes at SS and FF), runs `signoff run signoff/s
 beside the own checks that the command does not make, and ends non-zero if anything
 fails. The own checks are scan shift through every chain, the four-state run, head check
 and latency, the SLVT share, the M6 and M7 grid share, the GDS layers, pin order,
-utilization, the views and abstract, the hand-off with its constraints read back, and the
-clock table. `make check-own-bad` shows each own check failing on a bad input. `make
+utilization, the views and abstract, idle power against its bound, the hand-off with its
+constraints read back, and the clock table. `make check-own-bad` shows each own check failing on a bad input. `make
 SIGNOFF_FLAGS=--record signoff` writes the figures to `runs/signoff.csv`. Stages rerun when
 the content of their inputs changes, and repeat exactly at `THREADS=4` (8 for detailed
 routing). `build/` may be a link to a cache folder.
