@@ -256,3 +256,12 @@ Runs
      - 0
      - not run
      - 13,932 (synthesis, macros included)
+   * - :doc:`24_first_pass`
+     - ef1bf57
+     - make signoff: routed with 0 violations, the ECO stage's end gate fails on setup; sign-off command on that database: 26 passed, failed slack, clocks, rebuilt, record; 55.93 mW, 15.49 mW in cells, idle 14.43 mW
+     - -8.2 ps
+     - -0.016 ns
+     - +5.3 ps
+     - 0
+     - 0 over the deck
+     - 9,850
