@@ -21,7 +21,7 @@ by the block of release 2.0 once that is routed.
 | 1.0 | 9aafe5b | runs/13_release_run.rst | signed off; superseded by 1.0.1 |
 | 1.0.1 | 61b7dac | runs/15_release_1_0_1.rst | signed off |
 | 1.1 | 0424f66 | runs/18_release_1_1.rst | **signed off, the current release** |
-| 2.0 | not yet | runs/20_fold.rst onwards | in preparation, not signed off |
+| 2.0 | not yet | runs/20_fold.rst to runs/24_first_pass.rst | in preparation, not signed off |
 
 Release 1.1 is the signed-off release. Its release run, `make -j3 THREADS=4 signoff` from
 a fresh clone of 0424f66 with an empty `build/`, gave `SIGNOFF PASS sse: 30 passed` and
@@ -49,12 +49,18 @@ macro clock pin and on the idle register banks (plan, "Power").
   faults of the gating. At the clock tree the estimate is 15.3 mW in the cells and 12.7 mW
   in the macros, fixed figures aside. CI on bacc0b4: 6 passed, 0 failed, in about 19
   minutes beside two flow runs.
-- Open: the first full pass of `make signoff` on ef1bf57 routed the block with 0 violations,
-  but the flow's ECO stage ends at -8.2 ps of setup at SS (the log read select into
-  `u_regs.ring_read_data` and one path between the fabric accept registers), so the make
-  stopped there. Closure at every limit and at both power goals, the outline and clock
-  table in the integration notes, power recovery, the hand-off, the release faults and the
-  release run are open. The RTL of 2.0 is not frozen.
+- First full pass (runs/24_first_pass.rst, ef1bf57): routed with 0 violations, but the
+  flow's ECO stage ends at -8.2 ps of setup at SS, so `make signoff` stopped there. The
+  sign-off command, run on that database by hand, passed 26 checks, among them both power
+  goals (55.93 mW against 126.0, 15.49 mW in the cells against 24.7), equivalence, gatesim,
+  crossings, DRC, LVS and IR drop, and failed slack (-8.2 ps, 3 endpoints), clock slew
+  (83.9 ps on 23 pins behind one gate), `rebuilt` (the views are still 1.0.1's) and
+  `record` (`runs/signoff.csv` is still 1.1's). Every own check passed, idle power 14.43 mW
+  against its bound of 37.03 mW among them. That block is not signed off.
+- Open: setup and clock slew closure, the views and `runs/signoff.csv` from the 2.0 block,
+  power recovery, the clock table and outline in the integration notes, the hand-off, the
+  release faults and the release run. The RTL of 2.0 is not frozen, because the first pass
+  did not get through the ECO stage.
 
 ## Targets of release 1.1 against measured results
 
@@ -83,8 +89,9 @@ byte; the hand-off and faults rows are the release run's.
 | power on the workload | reported | 180.1 mW, 152.7 mW of it in the macros | 17 | reported |
 
 The targets of release 2.0 add a power goal of at most 126.0 mW on the workload, at most
-24.7 mW in the standard cells, and idle power within a quarter of the 1.1 block's. None is
-measured yet.
+24.7 mW in the standard cells, and idle power within a quarter of the 1.1 block's (37.03
+mW). The first pass measured 55.93 mW, 15.49 mW and 14.43 mW on a block that misses setup
+by 8.2 ps (runs/24_first_pass.rst, ef1bf57), so none of them is signed off yet.
 
 ## Building and testing
 
