@@ -10,7 +10,12 @@ gating, with the ports, registers and pin order of release 1.1. The fold is comm
 release 1.1 left main: its patches, ECO scripts, the configuration ``sse_eco1`` with its
 limits, its views and its two faults. Main therefore cannot rebuild release 1.1, which is
 rebuilt from a clone of its release commit as given under "Release 1.1", "Rebuilding".
-Nothing of release 2.0 is signed off yet.
+The power breakdown of release 1.1, its idle figure and the savings planned from them are in
+the run records "Power breakdown of release 1.1" and "Idle power of release 1.1" and in the
+plan, "Power". The gated RTL and the flow through the gates are judged in the run records
+"Clock gating trials" and "Release 2.0: first full pass". Nothing of release 2.0 is signed
+off yet: the first full pass meets both power goals and the idle bound, and misses setup by
+8.2 ps and the clock slew limit on one gated net.
 
 Release 1.1
 -----------
