@@ -48,7 +48,8 @@ macro clock pin and on the idle register banks (plan, "Power").
   (runs/23_gating_trials.rst). `signoff/sse.toml` has the two power goals and three release
   faults of the gating. At the clock tree the estimate is 15.3 mW in the cells and 12.7 mW
   in the macros, fixed figures aside. CI on bacc0b4: 6 passed, 0 failed, in about 19
-  minutes beside two flow runs.
+  minutes beside two flow runs; on 3d4b87a, 6 passed, 0 failed, in 6 min 30 s on an
+  otherwise idle machine.
 - First full pass (runs/24_first_pass.rst, ef1bf57): routed with 0 violations, but the
   flow's ECO stage ends at -8.2 ps of setup at SS, so `make signoff` stopped there. The
   sign-off command, run on that database by hand, passed 26 checks, among them both power
