@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
 puts "cts: $swapped RVT cells swapped to LVT"
 
 # The delay cells are freed for hold repair, which otherwise strings BUFx2 cells. The
-# platform bars them with every other xp cell.
+# platform bars them with every other xp cell. Slew and setup repair may not use them: on
+# the first routed block of the gated RTL, a wire buffer of HB1xp67 (87 to 99 ps) sat on
+# the worst setup path, so each repair stage bars them again until its hold repair.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
 # macro clock pins off the tree
@@ -176,14 +178,57 @@ proc split_leaf {net} {
     split_leaf $net
     split_leaf $branch
 }
+# far leaves
+# On the first routed block of the gated RTL, the tree builder left leaf buffers 47 to 127 um
+# from the registers that they drive (link_clk leaves, and leaves of the egress queue gates
+# 32 to 47 um), and those registers reached 60 to 84 ps of clock slew at TT. A leaf buffer
+# whose registers' centre lies more than 25 um away is moved to that centre before the
+# split, so that the wire runs on the buffer's input, where the level above drives it.
+set leaf_offset [expr {25 * $dbu}]
+set leaf_moves 0
+proc centre_leaf {net} {
+    global leaf_offset leaf_moves
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return
+    }
+    set source [$driver getInst]
+    lassign [centre_of $source] source_x source_y
+    set x 0
+    set y 0
+    set count 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        lassign [centre_of [$term getInst]] term_x term_y
+        incr x $term_x
+        incr y $term_y
+        incr count
+    }
+    if {$count == 0} {
+        return
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {abs($x - $source_x) + abs($y - $source_y) <= $leaf_offset} {
+        return
+    }
+    set box [$source getBBox]
+    $source setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+    $source setPlacementStatus PLACED
+    incr leaf_moves
+}
 foreach port {core_clk link_clk ring_clk} {
     foreach node [walk_tree [[$block findBTerm $port] getNet] 0] {
         lassign $node net gated drives
         if {$drives} {
+            centre_leaf $net
             split_leaf $net
         }
     }
 }
+puts "cts: $leaf_moves leaf buffers moved to their registers' centre, more than 25 um away"
 puts "cts: $leaf_splits leaf buffers added to split leaves wider than 60 um"
 
 # macros hung on the register tree
@@ -327,11 +372,13 @@ report_clock_skew
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 estimate_parasitics -placement
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 50 -verbose
 
 # hold repair at ff, with the shift paths
 unset_case_analysis $test_pins
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose

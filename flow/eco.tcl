@@ -83,9 +83,11 @@ set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
 set_case_analysis 0 $test_pins
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -max_passes 50
 unset_case_analysis $test_pins
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
 
 # The driver of each long output wire is put at its pin, inside the core, and legalized there.

@@ -60,15 +60,20 @@ report_worst_slack -min
 # Setup is repaired in the functional mode and hold with the shift paths, as in the tree
 # stage. Rerouting the repaired nets moves the slack again (-36 ps after one round), so a
 # second round follows. Detailed routing then cost 21 ps of setup and 7.6 ps of hold on
-# the first routed block, so the margins cover that. Slews on that block rose past the
-# limit on 4 pins (0.333 ns against 0.32 at SS) once routed, so slew and capacitance are
-# repaired with a margin of 10%.
+# the first routed block, and 20 ps of setup (+25.4 to +5.3 ps in the core clock) on the
+# first routed block of the gated RTL, so the setup margin is 35 ps. Slews on the first
+# block rose past the limit on 4 pins (0.333 ns against 0.32 at SS) once routed, and on 5
+# nets of the gated block with a margin of 10%, whose repair in the ECO stage put a wire
+# buffer on a 37-load net of the worst path (-14.5 ps); slew and capacitance are therefore
+# repaired with a margin of 20%. The delay cells serve hold repair alone.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set_case_analysis 0 $test_pins
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 25 -max_passes 50
+    set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 35 -max_passes 50
     unset_case_analysis $test_pins
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin 10
     detailed_placement
     if {[catch {global_route -end_incremental -congestion_report_file $out/reports/5_route_congestion_repair.rpt} message]} {
