@@ -40,6 +40,9 @@ unset_case_analysis $test_pins
 set hold_start [expr {min([worst min ff], [worst min ss])}]
 set slews_start [sta::max_slew_violation_count]
 set caps_start [sta::max_capacitance_violation_count]
+set clock_slew_repair 55.0
+set clock_slews_start [clock_sink_slews $clock_slew_repair]
+puts [format "eco: start %d clock pins over %.0f ps of clock slew at SS" [llength $clock_slews_start] $clock_slew_repair]
 puts [format "eco: start setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew and %d capacitance violations" \
     $setup_start [worst min ff] [worst min ss] $slews_start $caps_start]
 set long_start [long_port_wires [port_wire_resistance $out/6_eco_start.spef] $block $port_wire_limit]
@@ -51,7 +54,7 @@ dict for {name ohms} $long_start {
 # The stage passes the database through unchanged when the routed block meets every check
 # with its margins.
 if {$setup_start >= $setup_margin && $hold_start >= $hold_margin && $slews_start == 0 && $caps_start == 0
-    && [dict size $long_start] == 0} {
+    && [dict size $long_start] == 0 && [llength $clock_slews_start] == 0} {
     puts "eco: margins met, database unchanged"
     write_db $out/6_eco.odb
     exit
@@ -82,6 +85,66 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
+
+# clock leaves split
+# On the first closure pass of the gated RTL, ten registers on one leaf of the egress load
+# gate, 21 to 35 um from their BUFx12f, reached 66.5 ps of clock slew at TT once routed,
+# where the tree stage's estimate had read 34 ps. Each leaf with a register or gate clock
+# pin over 55 ps at SS is split once: the half of its pins farther from its buffer moves to
+# a new buffer of the same master, driven from the same net as the first and set at their
+# centre. Timing repair below then sees the new branch.
+set leaves [dict create]
+foreach entry $clock_slews_start {
+    set net [[lindex $entry 1] getNet]
+    dict set leaves [$net getName] $net
+}
+set clock_splits 0
+dict for {name net} $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+        error "eco: clock net $name over the slew threshold is driven by [$driver getName], no buffer"
+    }
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $term]
+    }
+    if {[llength $sinks] < 2} {
+        error "eco: clock net $name over the slew threshold has [llength $sinks] pins, too few to split"
+    }
+    set sinks [lsort -integer -decreasing -index 0 $sinks]
+    set far [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+    set x 0
+    set y 0
+    foreach sink $far {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$clock_splits]
+    set branch [odb::dbNet_create $block clknet_eco_$clock_splits]
+    incr clock_splits
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    foreach sink $far {
+        set term [lindex $sink 3]
+        $term disconnect
+        $term connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: clock leaf %s split, %d of %d pins to %s" $name [llength $far] [llength $sinks] [$buffer getName]]
+}
+puts "eco: $clock_splits clock leaves split"
+
 set_case_analysis 0 $test_pins
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 repair_design -slew_margin 5 -cap_margin 5

@@ -84,6 +84,44 @@ proc worst {delay corner} {
     return [get_property [lindex $paths 0] slack]
 }
 
+# Clock slew on the clock pins of registers and clock gates, macros aside (their pins have
+# limits of their own). Sign-off holds these pins to 60 ps at TT. Clock wires dominate these
+# slews, so SS reads a little above TT (70.6 against 66.5 ps on the worst pin of the first
+# closure pass), and the stage judges them at SS, on the safe side. Returns a list of
+# {slew_ps iterm} of every such pin over the threshold, worst first.
+proc clock_sink_slews {threshold} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|INV)} [$master getName]]} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+            if {[llength $pin] != 1} {
+                error "eco: no timing pin for [$inst getName]/[[$term getMTerm] getName]"
+            }
+            set slew [get_property $pin slew_max_rise]
+            if {$slew eq "" || $slew eq "INF"} {
+                error "eco: no clock slew at [$inst getName]/[[$term getMTerm] getName]"
+            }
+            if {$slew > $threshold} {
+                lappend found [list $slew $term]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 0 $found]
+}
+set clock_slew_limit 60.0
+
 # The router writes its marker report only when markers remain.
 proc router_markers {report} {
     if {![file exists $report]} {
@@ -119,6 +157,9 @@ proc eco_end_gate {odb report spef long_start} {
     set caps_end [sta::max_capacitance_violation_count]
     puts [format "eco: end setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew and %d capacitance violations, %d router markers" \
         $setup_end [worst min ff] [worst min ss] $slews_end $caps_end $violations]
+    global clock_slew_limit
+    set clock_slews_end [clock_sink_slews $clock_slew_limit]
+    puts [format "eco: end %d clock pins over %.0f ps of clock slew at SS" [llength $clock_slews_end] $clock_slew_limit]
     set resistances_end [port_wire_resistance $spef]
     set long_end [long_port_wires $resistances_end $block $port_wire_limit]
     puts [format "eco: end %d output port wires over %.0f ohm" [dict size $long_end] $port_wire_limit]
@@ -145,6 +186,10 @@ proc eco_end_gate {odb report spef long_start} {
     }
     if {$caps_end > 0} {
         lappend reasons "$caps_end capacitance violations"
+    }
+    foreach entry [lrange $clock_slews_end 0 9] {
+        lassign $entry slew term
+        lappend reasons [format "clock slew %.1f ps at SS on %s/%s" $slew [[$term getInst] getName] [[$term getMTerm] getName]]
     }
     dict for {name ohms} $long_end {
         lappend reasons [format "output port wire %s %.0f ohm, over %.0f ohm" $name $ohms $port_wire_limit]
