@@ -255,8 +255,9 @@ gating).
      - medium
      - A survivor is a weakness, listed with the case that would catch it, and the case is
        added when the testbench is unlocked after the release.
-     - mutants of the locked testbench (29 of 30, 19 of 20); survivors and the reset-term
-       misses listed in run record "Clock gating trials"
+     - mutants of the locked testbench (29 of 30, 19 of 20; seeds 3 to 5: 27 to 29 of 30,
+       18 to 20 of 20); survivors and the reset-term misses listed in run records "Clock
+       gating trials" and "Release 2.0: closure"
    * - P5
      - The idle script was to run on the 1.1 block in ``make signoff``, but main cannot
        build that block after the fold, so the check could not run.

@@ -8,8 +8,82 @@ specification describes, and how the routed block is placed, powered, clocked an
 in the chip.
 
 Figures marked *signed off* were measured by the sign-off command in the release run of
-commit 9aafe5b, release 1.0 (run record "Release run"). The clock table, the results of
-the hand-off checks and the comparison of the views come from the same run.
+commit 9aafe5b, release 1.0 (run record "Release run"), and the results of the hand-off
+checks and the comparison of the views in "Timing views" come from the same run. The
+section "Release 2.0", the power figures and the clock table are those of the block of
+release 2.0 from its closure run (run record "Release 2.0: closure"), whose release run
+has not been made yet.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block, built from the RTL of release 1.1 with clock
+gates on every macro clock pin and on the idle register banks. Its figures come from the
+closure run (run record "Release 2.0: closure"); the release run repeats that build from a
+fresh clone. For the chip it changes the following:
+
+- Outline and pins: none. The die (349.92 x 90.72 um), the core, the 1,244 pins of the
+  abstract (supplies included), their layers, positions, order and edges are those of
+  release 1.1; the pins of the routed DEF were compared one by one with those of the 1.1
+  block and none differs. The abstract LEF is the same file as that of release 1.1.
+- Registers and ports: none (interface specification).
+- Power: 55.91 mW on the workload (release 1.1: 180.1 mW), of which 40.43 mW in the macros
+  and 15.47 mW in the standard cells; 14.40 mW idle, with every clock running and no
+  traffic, less the fixed macro figures (1.1: 148.12 mW). The macro figures are estimates:
+  the abstract models' clock, read and write energies with the static power that the
+  specification assumes (27.60 mW for the 22 macros). Static IR drop at that power is
+  0.81% on ``VDD`` and 0.86% on ``VSS`` (1.1: 1.53% and 1.54%).
+- Clock insertion: the tree now runs through 134 clock gates and is deeper. The mean arrival
+  at the port registers at SS is 327.9 ps for ``core_clk`` and 259.3 ps for ``link_clk`` by
+  the clock table ("Clocks at the ports"; releases 1.0 to 1.1: 255.6 and 186.3 ps), and
+  the port skew is 43.5 ps of 45.45 for ``core_clk`` and 38.6 ps of 50 for ``link_clk`` at SS. A chip that balanced its clocks to the views of release 1.1 must
+  balance them again to the views of 2.0.
+- Timing models: nearly every port's model moved by more than 3 ps against the views of
+  release 1.1 (those committed with its release commit 0424f66), since the clock insertion
+  moved. The table gives, for each port group and view, the number of ports whose largest
+  table difference exceeds 3 ps and the range of those largest differences, in ps (2.0 less
+  1.1). ``python3 scripts/views_diff.py OLD views --floor 3``, with OLD the ``views_eco1/``
+  folder of a clone of 0424f66, lists each port with its largest difference and the arc
+  where it lies; the table groups that list by port bus. The early models move alike.
+
+.. code-block:: text
+
+   ports             functional SS            functional FF            shift SS                 shift FF                
+   core_clk          1: +91.0 to +91.0        1: +40.9 to +40.9        1: +91.0 to +91.0        1: +40.9 to +40.9       
+   core_rst_n        1: -44.7 to -44.7        1: -46.1 to -46.1        1: -71.8 to -71.8        1: -69.7 to -69.7       
+   fab_cr_tile[*]    8: +14.6 to +63.9        8: +8.9 to +41.2         8: +14.6 to +63.9        8: +8.9 to +41.2        
+   fab_cr_valid      1: +65.3 to +65.3        1: +41.9 to +41.9        1: +65.3 to +65.3        1: +41.9 to +41.9       
+   fab_cr_vc         1: +17.2 to +17.2        1: +9.6 to +9.6          1: +17.2 to +17.2        1: +9.6 to +9.6         
+   fab_rx_accept     1: +59.1 to +59.1        1: +34.8 to +34.8        1: +59.1 to +59.1        1: +34.8 to +34.8       
+   fab_rx_beat[*]    2: +37.1 to +39.0        2: +7.2 to +30.4         2: +37.1 to +39.0        2: +7.2 to +30.4        
+   fab_rx_flit[*]    256: -146.3 to +87.1     256: -75.4 to +56.5      256: -146.3 to +87.1     256: -75.4 to +56.5     
+   fab_rx_send       1: -106.4 to -106.4      1: -46.8 to -46.8        1: -106.4 to -106.4      1: -46.8 to -46.8       
+   fab_rx_src[*]     8: -137.3 to +50.6       8: -68.1 to +28.6        8: -137.3 to +50.6       8: -68.1 to +28.6       
+   fab_rx_tag[*]     5: -96.2 to +28.5        5: -49.8 to +16.6        5: -96.2 to +28.5        5: -49.8 to +16.6       
+   fab_tx_accept[*]  2: -76.7 to -63.0        2: -50.4 to -50.4        2: -76.7 to -63.0        2: -50.4 to -50.4       
+   fab_tx_flit[*]    255: -70.0 to +154.4     248: -30.5 to +82.2      255: -70.0 to +154.4     248: -30.5 to +82.2     
+   fab_tx_send[*]    2: -9.3 to +137.1        2: -4.8 to +83.5         2: -9.3 to +137.1        2: -4.8 to +83.5        
+   link_clk          1: +107.7 to +107.7      1: +74.7 to +74.7        1: +107.7 to +107.7      1: +74.7 to +74.7       
+   link_rst_n        1: -156.7 to -156.7      1: -112.7 to -112.7      1: -170.1 to -170.1      1: -116.4 to -116.4     
+   phy_rx_data[*]    256: -82.6 to +110.4     247: -62.4 to +43.5      256: -82.6 to +110.4     247: -62.4 to +43.5     
+   phy_rx_ready      1: +141.0 to +141.0      1: +94.0 to +94.0        1: +30.8 to +30.8        1: +24.8 to +24.8       
+   phy_rx_sop        1: +69.2 to +69.2        1: +37.8 to +37.8        1: +69.2 to +69.2        1: +37.8 to +37.8       
+   phy_rx_valid      1: -73.5 to -73.5        1: -38.8 to -38.8        1: -73.5 to -73.5        1: -38.8 to -38.8       
+   phy_tx_beat[*]    2: +18.1 to +20.5        2: +9.9 to +10.8         2: +18.1 to +20.5        2: +9.9 to +10.8        
+   phy_tx_data[*]    245: -50.1 to +114.9     219: -29.4 to +75.3      245: -50.1 to +114.9     219: -29.4 to +75.3     
+   phy_tx_ready      1: -123.9 to -123.9      1: -121.3 to -121.3      1: -123.9 to -123.9      1: -121.3 to -121.3     
+   phy_tx_seq[*]     8: +20.8 to +48.8        8: +9.8 to +30.0         8: +20.8 to +48.8        8: +9.8 to +30.0        
+   phy_tx_valid      1: +37.3 to +37.3        1: +17.3 to +17.3        1: +37.3 to +37.3        1: +17.3 to +17.3       
+   ring_clk          1: +48.7 to +48.7        1: +26.6 to +26.6        1: +48.7 to +48.7        1: +26.6 to +26.6       
+   ring_in_data[*]   64: -43.0 to +74.6       64: -24.5 to +41.4       64: -43.0 to +74.6       64: -24.5 to +41.4      
+   ring_in_ready     1: +79.4 to +79.4        1: +41.2 to +41.2        1: +30.5 to +30.5        1: +17.3 to +17.3       
+   ring_in_valid     1: -158.7 to -158.7      1: -74.7 to -74.7        1: -158.7 to -158.7      1: -74.7 to -74.7       
+   ring_out_data[*]  64: -27.2 to +72.7       60: -10.4 to +35.3       64: -27.2 to +72.7       60: -10.4 to +35.3      
+   ring_out_ready    1: +28.3 to +28.3        1: +17.8 to +17.8        1: +28.3 to +28.3        1: +17.8 to +17.8       
+   ring_out_valid    1: +48.6 to +48.6        1: +27.7 to +27.7        1: +48.6 to +48.6        1: +27.7 to +27.7       
+   ring_rst_n        1: -37.7 to -37.7        1: -20.5 to -20.5        1: -133.1 to -133.1      1: -62.1 to -62.1       
+   scan_in[*]        16: -96.1 to +87.4       16: -74.8 to +36.3       16: -96.1 to +87.4       16: -74.8 to +36.3      
+   scan_out[*]       0                        0                        16: -7.8 to +97.9        16: -12.2 to +59.3      
 
 Release 1.1
 -----------
@@ -336,7 +410,7 @@ chip connects to them over their length.
 
    * - Figure
      - Limit
-     - Signed off
+     - Measured
    * - grid share of the M6 tracks (``make check-grid``)
      - 30%
      - 15.5%
@@ -345,13 +419,19 @@ chip connects to them over their length.
      - 12.4%
    * - static IR drop, ``VDD``
      - 3% of the supply
-     - 1.53%
+     - 0.81% (release 1.1: 1.53%)
    * - static IR drop, ``VSS``
      - 3% of the supply
-     - 1.54%
+     - 0.86% (release 1.1: 1.54%)
    * - power in the workload
-     - reported
-     - 180.1 mW, of which 152.7 mW in the macros
+     - at most 126.0 mW
+     - 55.91 mW, of which 40.43 mW in the macros (release 1.1: 180.1 and 152.7 mW)
+   * - power in the standard cells on the workload
+     - at most 24.7 mW
+     - 15.47 mW (release 1.1: 27.4 mW)
+   * - idle power, fixed macro figures not added
+     - at most 37.03 mW (``make check-idle``)
+     - 14.40 mW (release 1.1: 148.12 mW)
 
 The static drop is computed at the workload's power with each supply fed over its M7
 pins, and with the static power that the specification assumes for the memories: 1.5 mW
@@ -388,108 +468,31 @@ the SRAM macros. It is the latency midway between the early and late arrival of 
 edge under the functional constraints, measured on the routed block with the flow's
 parasitics, one corner in each session (``make clock-ports``, which writes
 ``build/sse/reports/clock_ports.txt``). Skew is the spread between the earliest and latest
-clock pin of a row. Sign-off reports the skew at the port registers only: 40.0 ps of 45.5
-ps for ``core_clk`` and 36.1 ps of 50 ps for ``link_clk`` at SS, signed off.
+clock pin of a row. Sign-off reports the skew at the port registers only, with its own choice of them: on
+the block of release 2.0, 43.5 ps of 45.45 ps for ``core_clk`` and 38.6 ps of 50 ps for
+``link_clk`` at SS. The table is that of the block of release 2.0 (run record "Release
+2.0: closure", ``build/sse/reports/clock_ports.txt``); the script chooses its port registers
+in its own way, and its ``link_clk`` spread (153.6 ps at SS) is far wider than sign-off's
+(38.6 ps); which registers make the difference was not traced.
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Clock
-     - Clock pins
-     - Corner
-     - Count
-     - Min, mean, max (ps)
-     - Skew (ps)
-   * - ``core_clk``
-     - port registers
-     - SS
-     - 912
-     - 237.6, 255.6, 289.3
-     - 51.7
-   * - ``core_clk``
-     - port registers
-     - TT
-     - 912
-     - 179.1, 193.9, 224.8
-     - 45.7
-   * - ``core_clk``
-     - port registers
-     - FF
-     - 912
-     - 146.4, 159.7, 189.6
-     - 43.2
-   * - ``core_clk``
-     - macros
-     - SS
-     - 34
-     - 216.2, 235.1, 248.7
-     - 32.5
-   * - ``core_clk``
-     - macros
-     - TT
-     - 34
-     - 163.0, 177.1, 188.2
-     - 25.2
-   * - ``core_clk``
-     - macros
-     - FF
-     - 34
-     - 132.8, 145.1, 154.6
-     - 21.8
-   * - ``link_clk``
-     - port registers
-     - SS
-     - 529
-     - 152.9, 186.3, 210.2
-     - 57.3
-   * - ``link_clk``
-     - port registers
-     - TT
-     - 529
-     - 112.2, 142.7, 167.6
-     - 55.4
-   * - ``link_clk``
-     - port registers
-     - FF
-     - 529
-     - 89.4, 118.7, 144.4
-     - 55.0
-   * - ``link_clk``
-     - macros
-     - SS
-     - 8
-     - 142.5, 148.8, 155.9
-     - 13.4
-   * - ``link_clk``
-     - macros
-     - TT
-     - 8
-     - 103.5, 112.7, 117.1
-     - 13.6
-   * - ``link_clk``
-     - macros
-     - FF
-     - 8
-     - 81.8, 92.7, 98.5
-     - 16.7
-   * - ``ring_clk``
-     - port registers
-     - SS
-     - 70
-     - 63.6, 67.6, 69.5
-     - 5.9
-   * - ``ring_clk``
-     - port registers
-     - TT
-     - 70
-     - 47.1, 51.0, 52.9
-     - 5.9
-   * - ``ring_clk``
-     - port registers
-     - FF
-     - 70
-     - 37.8, 41.9, 43.9
-     - 6.2
+   clock     corner sinks           count   min_ps  mean_ps   max_ps  skew_ps
+   core_clk  ss     port registers    912    305.9    327.9    353.2     47.3
+   core_clk  ss     macros             34    214.3    352.2    396.0    181.6
+   link_clk  ss     port registers    531    149.1    259.3    302.6    153.6
+   link_clk  ss     macros              8    208.4    242.5    335.8    127.4
+   ring_clk  ss     port registers     73     54.4    112.7    117.9     63.6
+   core_clk  tt     port registers    912    230.2    246.9    265.7     35.5
+   core_clk  tt     macros             34    154.7    257.8    286.7    132.0
+   link_clk  tt     port registers    531    104.0    189.0    226.6    122.6
+   link_clk  tt     macros              8    142.1    174.7    239.8     97.7
+   ring_clk  tt     port registers     73     40.9     83.9     88.0     47.2
+   core_clk  ff     port registers    912    187.8    201.7    216.8     29.0
+   core_clk  ff     macros             34    121.9    205.5    232.2    110.3
+   link_clk  ff     port registers    531     80.8    151.4    185.7    104.9
+   link_clk  ff     macros              8    107.6    138.9    187.9     80.3
+   ring_clk  ff     port registers     73     33.0     67.5     71.0     38.0
 
 The port budgets of the constraints count from the mean clock arrival at the port
 registers. In the hand-off constraints each input and output delay therefore names a

@@ -5,17 +5,30 @@ Release 2.0 (in preparation)
 ----------------------------
 
 Release 2.0 folds the change of release 1.1 into the RTL and recovers power by clock
-gating, with the ports, registers and pin order of release 1.1. The fold is commit 7399e2f
-(run record "Release 2.0 base: release 1.1 folded into the RTL"). With the fold, the ECO of
-release 1.1 left main: its patches, ECO scripts, the configuration ``sse_eco1`` with its
-limits, its views and its two faults. Main therefore cannot rebuild release 1.1, which is
-rebuilt from a clone of its release commit as given under "Release 1.1", "Rebuilding".
+gating, with the ports, registers, outline and pin order of release 1.1. The fold is commit
+7399e2f (run record "Release 2.0 base: release 1.1 folded into the RTL"). With the fold, the
+ECO of release 1.1 left main: its patches, ECO scripts, the configuration ``sse_eco1`` with
+its limits, its views and its two faults. Main therefore cannot rebuild release 1.1, which
+is rebuilt from a clone of its release commit as given under "Release 1.1", "Rebuilding".
 The power breakdown of release 1.1, its idle figure and the savings planned from them are in
 the run records "Power breakdown of release 1.1" and "Idle power of release 1.1" and in the
-plan, "Power". The gated RTL and the flow through the gates are judged in the run records
-"Clock gating trials" and "Release 2.0: first full pass". Nothing of release 2.0 is signed
-off yet: the first full pass meets both power goals and the idle bound, and misses setup by
-8.2 ps and the clock slew limit on one gated net.
+plan, "Power". The gated RTL (b6718b3, frozen since) and the flow through the gates are
+judged in the run records "Clock gating trials" and "Release 2.0: first full pass".
+
+The run record "Release 2.0: closure" closes the block: with the flow of 8f474ec and the
+views of 8bdd33b, ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` gave ``SIGNOFF PASS
+sse: 29 passed`` with every own script passing, and wrote ``runs/signoff.csv``: setup
++17.0 ps and hold +3.8 ps, clock slew 32.5 ps, 55.91 mW on the workload (15.47 mW in the
+standard cells) and 14.40 mW idle. The views under ``views/`` and the integration notes,
+"Release 2.0", are those of that block.
+
+Release 2.0 is not yet signed off. Its release run is ``make -j3 THREADS=4 signoff`` from a
+fresh clone of the commit that carries this record, with an empty ``build/`` and without
+``--record``, and then ``signoff run signoff/sse.toml --release`` alone on that build, which
+plants the release faults: those of release 1.0.1 and the three of the gating
+(``gate_reset_term_removed``, ``pipeline_gate_late``, ``macro_write_gate_read_enable``).
+Power recovery by resizing and swaps to the R flavour was not run; the breakdown of the
+closure block bounds its reach at a few tenths of a milliwatt.
 
 Release 1.1
 -----------

@@ -265,3 +265,12 @@ Runs
      - 0
      - 0 over the deck
      - 9,850
+   * - :doc:`25_closure`
+     - e6db9ac, 8f474ec (block), 8bdd33b (views, record)
+     - make signoff with the record: SIGNOFF PASS sse, 29 passed; every own check passing; 55.91 mW, 15.47 mW in cells, idle 14.40 mW; mutant draws of seeds 3 to 5
+     - +17.0 ps
+     - 0
+     - +3.8 ps
+     - 0
+     - 0 over the deck
+     - 9,868
