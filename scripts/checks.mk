@@ -19,6 +19,7 @@ ECO_BAD_DIR := build/checks/eco_bad
 ECO_BAD_PORT ?= phy_tx_valid
 ECO_HOLD_DIR := build/checks/eco_hold
 ECO_HOLD_PS ?= 30
+ECO_CLOCK_DIR := build/checks/eco_clock
 ECO_GATE_START_SPEF ?= $(OUT_DIR)/6_eco_start.spef
 ECO_GATE_LOG ?= $(OUT_DIR)/logs/6_eco.log
 # idle bound: a quarter of the 148.12 mW that the release 1.1 block drew under the idle
@@ -27,7 +28,7 @@ IDLE_BOUND_MW ?= 37.03
 IDLE_BAD_BOUND_MW ?= 0.001
 
 .PHONY: check-xprop check-scan check-latency check-vt check-grid check-gds check-pins check-util check-eco-gate check-eco-bad \
-    check-eco-hold-bad check-own-bad check-idle check-idle-bad
+    check-eco-hold-bad check-eco-clock-bad check-own-bad check-idle check-idle-bad
 
 check-xprop:
 	status=0; \
@@ -104,6 +105,19 @@ check-eco-hold-bad:
 	test "$$(grep -c '^eco: fails on' $(ECO_HOLD_DIR)/eco_gate.log)" -eq 1
 	grep '^eco: FAIL, database kept as 6_eco_failed.odb' $(ECO_HOLD_DIR)/eco_gate.log
 
+# The same gate must fail on clock slew when the clock leaf buffer with the most clock pins of
+# a copy is given the weak drive of a delay cell.
+check-eco-clock-bad:
+	rm -rf $(ECO_CLOCK_DIR)
+	mkdir -p $(ECO_CLOCK_DIR)/reports
+	cp $(OUT_DIR)/6_eco.odb $(ECO_CLOCK_DIR)/
+	cp $(ECO_GATE_START_SPEF) $(ECO_CLOCK_DIR)/6_eco_start.spef
+	if [ -e $(OUT_DIR)/reports/6_eco_drc.rpt ]; then cp $(OUT_DIR)/reports/6_eco_drc.rpt $(ECO_CLOCK_DIR)/reports/; fi
+	ECO_GATE_DIR=$(ECO_CLOCK_DIR) ECO_GATE_CLOCK_WEAK=1 $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/eco_gate.tcl \
+	    > $(ECO_CLOCK_DIR)/eco_gate.log 2>&1; test $$? -eq 1
+	grep '^eco: fails on clock slew [0-9.]* ps at SS on ' $(ECO_CLOCK_DIR)/eco_gate.log
+	grep '^eco: FAIL, database kept as 6_eco_failed.odb' $(ECO_CLOCK_DIR)/eco_gate.log
+
 # A check must end with exit 1, a measured fail, on its bad input and with exit 2 on an input
 # that it cannot read. Any other ending, a pass above all, is listed as a miss.
 expect_exit = $(3) > $(BAD_DIR)/$(1).log 2>&1; status=$$?; tail -n 1 $(BAD_DIR)/$(1).log; \
@@ -170,6 +184,8 @@ check-own-bad:
 	    tail -n 1 $(BAD_DIR)/eco_gate.log
 	@$(MAKE) --no-print-directory check-eco-hold-bad > $(BAD_DIR)/eco_hold.log 2>&1 || echo "eco_hold: check-eco-hold-bad failed" >> $(BAD_DIR)/missed; \
 	    tail -n 1 $(BAD_DIR)/eco_hold.log
+	@$(MAKE) --no-print-directory check-eco-clock-bad > $(BAD_DIR)/eco_clock.log 2>&1 || echo "eco_clock: check-eco-clock-bad failed" >> $(BAD_DIR)/missed; \
+	    tail -n 1 $(BAD_DIR)/eco_clock.log
 	@$(MAKE) --no-print-directory check-idle-bad > $(BAD_DIR)/idle.log 2>&1 || echo "idle: check-idle-bad failed" >> $(BAD_DIR)/missed; \
 	    tail -n 1 $(BAD_DIR)/idle.log
 	@$(MAKE) --no-print-directory top-hold-example > $(BAD_DIR)/example.log 2>&1 || echo "example: top-hold-example failed" >> $(BAD_DIR)/missed; \

@@ -129,6 +129,41 @@ if {$port ne ""} {
     drt::check_drc -box [list $xa [expr {$y0 - 500}] [expr {$xa + 10000}] [expr {$y0 + 500}]] -output_file $report
 }
 
+# With ECO_GATE_CLOCK_WEAK set, the clock leaf buffer that drives the most register and gate
+# clock pins takes the delay cell HB1xp67 as its master, which has the same pins and a far
+# weaker drive; its wires stay as they are.
+if {[info exists ::env(ECO_GATE_CLOCK_WEAK)]} {
+    set best ""
+    set best_pins 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set pins 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && ![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]
+                && ![[[$term getInst] getMaster] isBlock]} {
+                incr pins
+            }
+        }
+        if {$pins > $best_pins} {
+            set best [$driver getInst]
+            set best_pins $pins
+        }
+    }
+    if {$best eq ""} {
+        error "eco gate: no clock leaf buffer found"
+    }
+    set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+    if {$master eq "NULL" || ![$best swapMaster $master]} {
+        error "eco gate: [$best getName] cannot take HB1xp67_ASAP7_75t_L"
+    }
+    puts "eco gate: [$best getName], driving $best_pins clock pins, swapped to HB1xp67_ASAP7_75t_L"
+    write_db $dir/6_eco.odb
+}
+
 # With ECO_GATE_HOLD_PS set, the hold uncertainty of the constraints is raised by that much.
 if {[info exists ::env(ECO_GATE_HOLD_PS)]} {
     set channel [open constraints/func.sdc r]
