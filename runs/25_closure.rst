@@ -320,3 +320,15 @@ block is bounded by the table: other logic draws 1.80 mW and the standard cells 
 0.12 mW at TT in all, so resizing and swaps could save a few tenths of a milliwatt of the
 15.47 mW, while both goals are met with 70 and 9 mW to spare. The hold buffers (0.46 mW) are
 discussed above.
+
+Checks of the new gate item and CI
+----------------------------------
+
+``make check-eco-clock-bad`` (08db875) on a copy of the closure block, whose clock leaf
+buffer with the most clock pins (``clkbuf_4_0_0_u_ingress.u_decode.header_clk``, 18 pins)
+was given the delay cell ``HB1xp67`` as master: the end gate failed as it should, with 18
+clock pins over 60 ps (147.6 ps at SS), hold -38.7 ps, exit 1 and the database kept as
+``6_eco_failed.odb``.
+
+CI by hand (``.ci/run`` in a fresh clone of c76671e, empty ``HOME``): 6 passed, 0 failed,
+beside the release build of the same commit.
