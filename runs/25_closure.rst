@@ -332,3 +332,26 @@ clock pins over 60 ps (147.6 ps at SS), hold -38.7 ps, exit 1 and the database k
 
 CI by hand (``.ci/run`` in a fresh clone of c76671e, empty ``HOME``): 6 passed, 0 failed,
 beside the release build of the same commit.
+
+``make check-own-bad`` on the closure block (worktree at 8bdd33b with the check of
+08db875): ``check-own-bad PASS``; every own check ended with its measured failure on its bad
+input and with an error on an unreadable one, the three ECO gate checks (port wire detour,
+hold, clock slew) and ``check-idle-bad`` among them.
+
+Repeatability of the placement
+------------------------------
+
+The release build of c76671e (``make -j3 THREADS=4 signoff`` in a fresh clone with an empty
+``build/``), started beside the CI run, wrote a placement database that differs from the
+closure build's: synthesis, floorplan, power grid, the placed netlist and the scan chains
+are equal by SHA-256, and of 65,662 instances one, ``_89083_`` (NOR2x1), stands in
+orientation MY where the closure build has R0. The placement stage was then run twice more
+from the release build's own power grid database, alone, at 4 threads: both runs gave the
+closure build's database byte for byte. The stage is thus not repeatable at a fixed thread
+count in every run; the last step of the stage that sets orientations is
+``optimize_mirroring``, which is the suspect, but the cause was not traced. A build that
+diverges there routes differently, and its views and figures can move past the limits of
+the sign-off command's ``rebuilt`` (1% or 0.5 ps) and ``record`` (2%) checks against the
+files committed from the closure build. The release run must therefore start from a
+placement equal to the closure build's (``4_place.odb`` SHA-256 beginning 1e0cbef8), or the
+views and the record must be renewed from the release build before its sign-off.
