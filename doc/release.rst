@@ -29,10 +29,10 @@ plants the release faults: those of release 1.0.1 and the three of the gating
 (``gate_reset_term_removed``, ``pipeline_gate_late``, ``macro_write_gate_read_enable``).
 Power recovery by resizing and swaps to the R flavour was not run; the breakdown of the
 closure block bounds its reach at a few tenths of a milliwatt. The placement stage did not
-repeat in one of three runs from the same inputs (one cell's orientation; run record
-"Release 2.0: closure", "Repeatability of the placement"), so the release build is checked
-against the closure build's placement before its sign-off is trusted to match the committed
-views and record.
+repeat in one of three runs from the same inputs (one cell's orientation, undone by the
+tree stage; run record "Release 2.0: closure", "Repeatability of the placement"), so the
+release build's stage databases are compared with the closure build's before its sign-off
+is trusted to match the committed views and record.
 
 Release 1.1
 -----------

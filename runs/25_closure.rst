@@ -349,9 +349,11 @@ orientation MY where the closure build has R0. The placement stage was then run 
 from the release build's own power grid database, alone, at 4 threads: both runs gave the
 closure build's database byte for byte. The stage is thus not repeatable at a fixed thread
 count in every run; the last step of the stage that sets orientations is
-``optimize_mirroring``, which is the suspect, but the cause was not traced. A build that
-diverges there routes differently, and its views and figures can move past the limits of
-the sign-off command's ``rebuilt`` (1% or 0.5 ps) and ``record`` (2%) checks against the
-files committed from the closure build. The release run must therefore start from a
-placement equal to the closure build's (``4_place.odb`` SHA-256 beginning 1e0cbef8), or the
-views and the record must be renewed from the release build before its sign-off.
+``optimize_mirroring``, which is the suspect, but the cause was not traced. The difference
+did not last: the tree stage's detailed placement set that cell as the closure build had
+it, and the release build's ``5_cts.odb``, ``5_grt.odb`` and ``6_route.odb`` are equal to
+the closure build's by SHA-256 (``6_route.odb`` 68d54af4...). Its ECO stage, views and
+sign-off had not run when the session ended, and the release run was not made. A release
+build is still compared with the closure build's databases stage by stage, since a
+divergence that lasts would move the views and figures against the limits of the sign-off
+command's ``rebuilt`` (1% or 0.5 ps) and ``record`` (2%) checks.

@@ -41,11 +41,11 @@ same ports, registers, outline and pin order, and its power recovered by clock g
   passing, and recorded `runs/signoff.csv` from that block.
 - Open: `make signoff` from a fresh clone of the release commit with an empty `build/`,
   then `signoff run signoff/sse.toml --release` alone on that build, which also plants the
-  release faults (doc/release.rst, "Release 2.0"). One fresh build of c76671e placed one
-  cell in another orientation than the closure build did, while two more runs of that stage
-  repeated the closure build exactly (runs/25_closure.rst, "Repeatability of the
-  placement"); a release build must match the closure build's placement or renew the views
-  and the record. Power recovery by resizing and R-flavour
+  release faults (doc/release.rst, "Release 2.0"). A fresh build of c76671e placed one cell
+  in another orientation than the closure build did, which its clock tree stage undid: its
+  tree, global route and routed databases equal the closure build's by SHA-256
+  (runs/25_closure.rst, "Repeatability of the placement"). Its later stages had not run
+  when the session ended. Power recovery by resizing and R-flavour
   swaps was not run (bounded at a few tenths of a milliwatt by the breakdown of
   runs/25_closure.rst). Survivors of the mutant draws and the hold buffers' cause are listed
   in runs/23_gating_trials.rst and runs/25_closure.rst.
