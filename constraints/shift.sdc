@@ -17,9 +17,8 @@ set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */faker
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
 
-# test pins
+# test mode
 # shift mode loads the chains with test mode on, which also hands the resets to their ports
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -64,10 +63,16 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
 }
 
 # scan enable and test mode
-set test_inputs [get_ports {scan_en test_mode}]
+# scan_en is left free and switches between shift and capture. The tester drives it for the
+# chains of every clock, so it has an input delay against each of them.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 4000 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -max 4000 [get_ports test_mode]
+set_input_delay {*}$outside -min 0 [get_ports test_mode]
+foreach clock {core_clk link_clk ring_clk} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+}
 
 # resets
 # the reset ports are asynchronous and meet a synchronizer in their own domain, so they
@@ -91,5 +96,9 @@ foreach launch {core_clk link_clk ring_clk} {
         }
         set_max_delay 909 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+
+        # a change of scan_en is timed against the capturing clock's own input delay, and the
+        # same change counted from another clock's edge is not a path
+        set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
     }
 }

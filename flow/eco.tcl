@@ -30,7 +30,8 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 source [file join [file dirname [info script]] eco_gate.tcl]
 
 # Hold is repaired to 5 ps at every corner, because hold at FF is the thinnest figure of
-# the signed-off block. Setup keeps the 2 ps of the earlier stages.
+# the signed-off block. Setup is repaired to 2 ps here, against 10 ps at the clock tree and
+# 35 ps at global route, because routing has already taken its share of those margins.
 set setup_margin 2
 set hold_margin 5
 

@@ -20,8 +20,8 @@ module sse_fifo_2clk #(
   output logic                  rd_flushing
 );
 
-  // a flush lasts sixteen cycles of its side and clears the pointer in the ninth, which gives the far
-  // side time to stop as long as the two clock periods are within a factor of two of each other
+  // a flush lasts at least sixteen cycles of its side and clears the pointer in the ninth, which gives
+  // the far side time to stop as long as the two clock periods are within a factor of two of each other
   localparam logic [3:0] CLEAR_COUNT = 4'd8;
 
   logic                  wr_flush;
@@ -35,7 +35,8 @@ module sse_fifo_2clk #(
   logic [6:0]            wr_gray;
   logic [6:0]            wr_gray_seen;
   logic                  wr_flush_seen;
-  logic                  wr_flush_seen_last;
+  logic                  wr_ack;
+  logic                  wr_ack_seen;
   logic [6:0]            wr_seen_bin;
   logic [6:0]            free_stay;
   logic [6:0]            free_step;
@@ -53,7 +54,8 @@ module sse_fifo_2clk #(
   logic [6:0]            rd_gray;
   logic [6:0]            rd_gray_seen;
   logic                  rd_flush_seen;
-  logic                  rd_flush_seen_last;
+  logic                  rd_ack;
+  logic                  rd_ack_seen;
   logic [6:0]            rd_seen_bin;
 
   logic [SIDE_WIDTH-1:0] side_column [64];
@@ -96,24 +98,42 @@ module sse_fifo_2clk #(
     .q(rd_flush_seen)
   );
 
+  sse_sync #(.WIDTH(1)) u_wr_ack_sync (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(wr_ack),
+    .q(wr_ack_seen)
+  );
+
+  sse_sync #(.WIDTH(1)) u_rd_ack_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(rd_ack),
+    .q(rd_ack_seen)
+  );
+
   // write side flush
-  // a local reset or a new flush of the read side starts one; the pointer is cleared only after the
-  // read side has had time to stop, because a jump of a Gray pointer is not safe to synchronize
+  // A local reset or a new flush of the read side starts one. The pointer is cleared only after the
+  // read side has had time to stop, because a jump of a Gray pointer is not safe to synchronize.
+  // wr_ack is high while this side sees the read side in a flush, and answers that flush. A flush
+  // ends only while this side sees the read side's flush or its answer, so that with the read
+  // clock stopped it waits for that clock instead of leaving the read side with its old pointer.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_flush <= 1'b1;
       wr_flush_count <= '0;
-      wr_flush_seen_last <= 1'b0;
+      wr_ack <= 1'b0;
       wr_run <= 1'b0;
     end else begin
-      wr_flush_seen_last <= rd_flush_seen;
+      wr_ack <= rd_flush_seen;
       wr_run <= !wr_flush && !rd_flush_seen;
-      if (rd_flush_seen && !wr_flush_seen_last) begin
+      if (rd_flush_seen && !wr_ack) begin
         wr_flush <= 1'b1;
         wr_flush_count <= '0;
       end else if (wr_flush) begin
-        wr_flush_count <= wr_flush_count + 4'd1;
-        if (wr_flush_count == 4'hF) begin
+        if (wr_flush_count != 4'hF) begin
+          wr_flush_count <= wr_flush_count + 4'd1;
+        end else if (rd_ack_seen || wr_ack) begin
           wr_flush <= 1'b0;
         end
       end
@@ -193,17 +213,18 @@ module sse_fifo_2clk #(
     if (!rd_rst_n) begin
       rd_flush <= 1'b1;
       rd_flush_count <= '0;
-      rd_flush_seen_last <= 1'b0;
+      rd_ack <= 1'b0;
       rd_run <= 1'b0;
     end else begin
-      rd_flush_seen_last <= wr_flush_seen;
+      rd_ack <= wr_flush_seen;
       rd_run <= !rd_flush && !wr_flush_seen;
-      if (wr_flush_seen && !rd_flush_seen_last) begin
+      if (wr_flush_seen && !rd_ack) begin
         rd_flush <= 1'b1;
         rd_flush_count <= '0;
       end else if (rd_flush) begin
-        rd_flush_count <= rd_flush_count + 4'd1;
-        if (rd_flush_count == 4'hF) begin
+        if (rd_flush_count != 4'hF) begin
+          rd_flush_count <= rd_flush_count + 4'd1;
+        end else if (wr_ack_seen || rd_ack) begin
           rd_flush <= 1'b0;
         end
       end

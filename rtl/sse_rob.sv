@@ -160,7 +160,7 @@ module sse_rob #(
   assign bypass = rx_valid & session_enable & head_outstanding & ~head_fenced & (rx_index == head_index) & (rx_src == head_tile);
   assign take = (head_valid & ~head_fenced) | bypass;
   assign skip = head_outstanding & head_fenced;
-  assign timer_expired = (timeout != 16'd0) & (head_timer >= timeout);
+  assign timer_expired = session_enable & (timeout != 16'd0) & (head_timer >= timeout);
   assign expire = head_outstanding & ~head_fenced & timer_expired & ~take;
   assign tag_end = skip | expire;
   assign advance = tag_end | (take & (head_beat == 2'd3));
@@ -293,9 +293,9 @@ module sse_rob #(
     end
   end
 
-  // head timeout, held at zero while the timeout is off
+  // head timeout, held at zero while the session or the timeout is off
   always_ff @(posedge clk) begin
-    if (take || advance || !head_outstanding || timeout == 16'd0) begin
+    if (take || advance || !head_outstanding || !session_enable || timeout == 16'd0) begin
       head_timer <= 16'd0;
     end else begin
       head_timer <= head_timer + 16'd1;

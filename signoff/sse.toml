@@ -67,26 +67,26 @@ built = "build/sse/views/*.lib"
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_compare.u_return.rd_flush", "u_compare.u_return.rd_gray", "u_compare.u_return.wr_flush", "u_compare.u_return.wr_gray", "u_ingress.u_fifo.rd_flush", "u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.wr_flush", "u_ingress.u_fifo.wr_gray", "u_link_regs.ring_ack", "u_regs.ring_ack", "u_ring.core_req", "u_ring.link_req"]
-reason = "Gray pointers and flush flags of the two-clock FIFOs, and the toggle handshakes of the register ring, each through a two-flop sse_sync"
+from = ["u_compare.u_return.rd_ack", "u_compare.u_return.rd_flush", "u_compare.u_return.rd_gray", "u_compare.u_return.wr_ack", "u_compare.u_return.wr_flush", "u_compare.u_return.wr_gray", "u_ingress.u_fifo.rd_ack", "u_ingress.u_fifo.rd_flush", "u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.wr_ack", "u_ingress.u_fifo.wr_flush", "u_ingress.u_fifo.wr_gray", "u_link_regs.ring_ack", "u_regs.ring_ack", "u_ring.core_req", "u_ring.link_req"]
+reason = "Gray pointers, flush flags and flush answers of the two-clock FIFOs, and the level request and acknowledge of the register ring, each through a two-flop sse_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.stage_first", "u_core_reset.stage_last"]
-reason = "reset port, asserted asynchronously and released through the two-flop reset synchronizer of the core domain"
+reason = "reset port, taken by the two-flop reset synchronizer of the core domain, which asserts its output at the first clock edge after the port falls and releases it at the second after the port rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["link_rst_n"]
 to = ["u_link_reset.stage_first", "u_link_reset.stage_last"]
-reason = "reset port, asserted asynchronously and released through the two-flop reset synchronizer of the link domain"
+reason = "reset port, taken by the two-flop reset synchronizer of the link domain, which asserts its output at the first clock edge after the port falls and releases it at the second after the port rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage_first", "u_ring_reset.stage_last"]
-reason = "reset port, asserted asynchronously and released through the two-flop reset synchronizer of the ring domain"
+reason = "reset port, taken by the two-flop reset synchronizer of the ring domain, which asserts its output at the first clock edge after the port falls and releases it at the second after the port rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,13 +97,13 @@ reason = "FIFO side bits held in write-side flops and read only behind the synch
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.word"]
-reason = "ring request word held from the request toggle until its acknowledge, and taken in the core and link domains only behind the synchronized toggle"
+reason = "ring request word held from the rise of the request until its acknowledge, and taken in the core and link domains only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_regs.ring_read_data", "u_regs.ring_read_data"]
 to = ["u_ring.word"]
-reason = "read data held from the acknowledge toggle, and taken in the ring domain only behind the synchronized acknowledge"
+reason = "read data held from the rise of the acknowledge until the request falls, and taken in the ring domain only behind the synchronized acknowledge"
 
 # the project's own hazards, planted for the release run
 [[fault]]
