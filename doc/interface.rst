@@ -81,7 +81,9 @@ effect, and a transfer at that edge would be lost.
      - out
      - 1
      - link
-     - the engine takes the beat; low while either side of the ingress FIFO is in reset
+     - the engine takes the beat; low while the link side is in reset and while the
+       ingress FIFO is flushed, which a core reset brings to the port by the seventh link
+       edge after ``core_rst_n`` falls (`Ingress recovery`_)
    * - ``phy_tx_valid``
      - out
      - 1
@@ -301,9 +303,10 @@ that is not fenced, in ascending tile order. An UNLOAD is sent when all of these
 All five flits of a LOAD are sent before the first UNLOAD of its pattern. The LOAD of
 pattern n+1 may be sent while the UNLOADs of pattern n are still being sent, and the
 LOAD of pattern n+2 waits until every UNLOAD of pattern n has been sent or skipped, so at
-most one pattern is loaded ahead of the UNLOADs. A pattern whose mask holds no unfenced
-tile when its LOAD is due sends nothing, and frees its pattern buffer entry and its slot
-in order. A queued UNLOAD whose tile is fenced before it is sent is skipped in one cycle.
+most one pattern is loaded ahead of the UNLOADs. A pattern that sends nothing is not
+counted. A pattern whose mask holds no unfenced tile when its LOAD is due sends nothing,
+and frees its pattern buffer entry and its slot in order. A queued UNLOAD whose tile is
+fenced before it is sent is skipped in one cycle.
 
 Credits
 -------
@@ -339,12 +342,13 @@ A tag is freed when its beat 3 is taken, and a freed tag can be allocated from t
 cycle on.
 
 A head beat that has not been taken ``TIMEOUT`` cycles after its tag became outstanding
-at the head ends its tag (head timeout). A no-response record is written, the tile's
-sticky fail bit is set, the tile is fenced, the rest of the tag is skipped and the tag is
-freed. When the head reaches a tag whose tile was fenced after the UNLOAD was sent, the
-tag is ended at once in the same way but without a record, even if its head beat has
-arrived. Ending a tag discards the beats of it that were received and not taken. Beats
-from a tile are dropped from the cycle after its fence on.
+at the head, or after the previous beat of its tag was taken, ends its tag (head
+timeout). A no-response record is written, the tile's sticky fail bit is set, the tile
+is fenced, the rest of the tag is skipped and the tag is freed. When the head reaches a
+tag whose tile was fenced after the UNLOAD was sent, the tag is ended at once in the same
+way but without a record, even if its head beat has arrived. Ending a tag discards the
+beats of it that were received and not taken. Beats from a tile are dropped from the
+cycle after its fence on.
 
 A beat that repeats one of an earlier use of its tag, and arrives after the tag has been
 freed and allocated again to the same tile, cannot be told from the new response and is
@@ -362,8 +366,8 @@ registered six core cycles after the take, within the limit of eight. Every comp
 sticky fail bit of its tile and writes a fail record.
 
 The fail log holds 256 records of 128 bits, written in order from index 0. When it is
-full, records are dropped and ``LOG_OVERFLOW`` is set, while counters and sticky bits go
-on.
+full, each further record is dropped and sets ``LOG_OVERFLOW``, while counters and sticky
+bits go on.
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +423,10 @@ Timeouts and fences
 -------------------
 
 ``TIMEOUT`` (default 1,024 core cycles) bounds three waits. A value of zero turns all
-three off. The timers count only while the session is enabled, and a timer expires in
-the cycle in which its count reaches ``TIMEOUT``, so lowering ``TIMEOUT`` below a running
-count ends that wait at once.
+three off and clears their counts. The timers count only while the session is enabled,
+and start again from zero when it is enabled again. A timer expires in the cycle in which
+its count reaches ``TIMEOUT``, so lowering ``TIMEOUT`` below a running count ends that
+wait at once.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +451,9 @@ count ends that wait at once.
        cycle
 
 A timer restarts when the condition that it counts under ends, and the LOAD credit
-timer also when no tile meets its condition any more. Every fence sets the tile's sticky
-fail bit and is counted in ``COUNT_NO_RESPONSE``. A fence request for a tile that is
+timer also when no tile meets its condition any more. After an expiry a timer starts
+again from zero. Every fence sets the tile's sticky fail bit and is counted in
+``COUNT_NO_RESPONSE``. A fence request for a tile that is
 already fenced is not a new fence. A head timeout and an UNLOAD credit timeout of the
 same tile in one cycle make one fence with the head timeout's record. A fenced tile is left out
 of every later credit condition, LOAD mask and UNLOAD until the next core reset, and its
@@ -503,7 +509,9 @@ A read of an unmapped address returns zero, and a write to it or to a read-only
 register is ignored. Both are still answered. A request to a register of the core or
 link domain while that domain is in reset waits until the reset ends. Because every
 register access is idempotent, a request that meets the reset of its register's domain
-may be carried out a second time after the reset, with the same outcome.
+may be carried out a second time after the reset, with the same outcome. A write that
+meets the reset of its domain can be undone by it even when it is answered after the
+reset ends, so the tester writes such registers again after the reset.
 
 Registers
 ---------
@@ -557,7 +565,8 @@ the log again. A write to ``CREDIT_INIT`` whose bits 1:0 are zero is ignored.
      - core
      - RO
      -
-     - bit 0 session started, bit 1 ingress FIFO flushing, bit 2 return FIFO flushing,
+     - bit 0 session started (set by the first ``SESSION_ENABLE`` after a core reset,
+       cleared by a core reset), bit 1 ingress FIFO flushing, bit 2 return FIFO flushing,
        bit 3 ``LOG_OVERFLOW``, bit 4 idle (nothing committed, sent or outstanding),
        bits 13:8 outstanding tags, bits 21:16 used slots
    * - ``0x010``
@@ -720,7 +729,7 @@ Requests that meet
    * - an UNLOAD and a LOAD flit ready in one cycle
      - the UNLOAD is sent
    * - a flush of a two-clock FIFO against a write or a read
-     - the write is lost and the read side reports empty until both sides are out of reset
+     - the write is lost and the read side reports empty until its flush is over
    * - a ring read of a counter that changes in the same cycle
      - the value from before that cycle's change is returned
    * - a ring write of ``TIMEOUT`` while a timer runs
@@ -774,9 +783,12 @@ first access after the reset ends is served normally. A clear that comes during 
 reset waits until the reset ends, as every core register access does. A clear in the
 first core cycle after a core reset is served and has no visible effect, because the log
 is already empty. A two-clock FIFO stays in its flush for about 20 cycles of each clock
-after either of its resets ends, and
-``phy_rx_ready`` is low and the return stream lost until the flush is over. While ``SESSION_ENABLE`` is clear
-the egress sends nothing, and response beats and credit returns are dropped and counted.
+after either of its resets ends, and ``phy_rx_ready`` is low and the return stream lost
+until the flush is over. The flush of each side waits while the clock of the other side
+is stopped and ends only after that clock has run again, so a core reset with
+``link_clk`` stopped, or a link reset with ``core_clk`` stopped, leaves no old entry to
+be read again. While ``SESSION_ENABLE`` is clear the egress sends nothing, and response
+beats and credit returns are dropped and counted.
 
 Ingress recovery
 ----------------
