@@ -267,13 +267,17 @@ pipeline never stalls.
    * - 4
      - OR, partial count and partial first-bit index of each 64-bit slice, registered
    * - 5
-     - fail flag registered
-   * - 6 to 7
-     - fail count (0 to 256) and first failing bit complete, fail record written
+     - fail flag formed from the four slice fail bits, registered at the end of the cycle
+   * - 6
+     - fail flag register holds the result, fail count (0 to 256) and first failing bit
+       complete
+   * - 7
+     - fail record written
 
-The fail flag is registered five cycles after the take, within the specification's
-eight. Only the slice summaries (a fail bit, a 7-bit count and a 6-bit index) leave a
-slice, so the 768 bits read in one cycle stay within their slice's macros and logic.
+The fail flag register holds the result from cycle 6, six cycles after the take, within
+the specification's eight. Only the slice summaries (a fail bit, a 7-bit count and a 6-bit
+index) leave a slice, so the 768 bits read in one cycle stay within their slice's macros
+and logic.
 
 Clocks and resets
 -----------------
@@ -341,10 +345,11 @@ only and take a 10% derate.
 
 Every output comes from a register, except ``phy_rx_ready`` and ``ring_in_ready``, which
 are the AND of a register and the synchronized reset of their domain. The repair at
-global route keeps 25 ps of setup and 10 ps of hold, since detailed routing cost the first
-routed block 21 ps and 7.6 ps. The paths to watch at the first placement are the
-head loop, the address fan-out to the 12 compare macros, the CRC and popcount trees, the
-144-tile credit and fence reductions, and the port paths.
+global route keeps 35 ps of setup and 10 ps of hold, more than detailed routing cost the
+first routed block (21 ps and 7.6 ps) and the first routed block of the gated RTL (20 ps
+of setup). The paths to watch at the first placement are the head loop, the address
+fan-out to the 12 compare macros, the CRC and popcount trees, the 144-tile credit and
+fence reductions, and the port paths.
 
 Floorplan
 ---------
