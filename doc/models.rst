@@ -341,7 +341,9 @@ Decisions
 
 * The LOAD of pattern p may be sent once every UNLOAD of pattern p-2 has been sent or
   skipped, which is how the model reads "at most one pattern has been loaded ahead of the
-  UNLOADs".
+  UNLOADs". This rule counts patterns by number and is stricter than the engine's, which
+  counts only the patterns that sent a LOAD. When pattern p-1 sent nothing, the engine can
+  send the LOAD of p while UNLOADs of p-2 still wait.
 * A tile is idle for the LOAD credit timeout when no UNLOAD of an earlier pattern to it is
   still to be sent and none of its tags is outstanding.
 * A head tag whose tile is fenced is ended at once even when its head beat is valid.
