@@ -729,7 +729,7 @@ Requests that meet
    * - an UNLOAD and a LOAD flit ready in one cycle
      - the UNLOAD is sent
    * - a flush of a two-clock FIFO against a write or a read
-     - the write is lost and the read side reports empty until its flush is over
+     - the write is lost and the read side reports empty until both sides have ended their flush
    * - a ring read of a counter that changes in the same cycle
      - the value from before that cycle's change is returned
    * - a ring write of ``TIMEOUT`` while a timer runs
