@@ -26,9 +26,9 @@ if {![info exists ::flow_test_pins_free] || !$::flow_test_pins_free} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # The flow repairs only the hold paths of both pins. The setup of scan_en is timed at
-    # the shift period by the shift mode, and test_mode is set before a test and held, so
-    # no mode times its setup.
+    # The flow repairs only the hold paths of both pins. The shift mode bounds the delay of
+    # scan_en to every register, and test_mode is set before a test and held, so no mode
+    # times its setup.
     set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
@@ -83,17 +83,6 @@ set test_inputs [get_ports {scan_en test_mode}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max [expr {0.4 * 909}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-
-# The shift mode times scan_en against each clock's own input delay. The flow adds the link
-# and ring delays too, so that hold is repaired at the SE pins of those domains.
-if {[info exists ::flow_test_pins_free] && $::flow_test_pins_free} {
-    foreach clock {link_clk ring_clk} {
-        set outside [at_mean_arrival $clock]
-        set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-        set_input_delay {*}$outside -max $budget -add_delay [get_ports scan_en]
-        set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
-    }
-}
 
 # resets
 # the reset ports are asynchronous and meet a synchronizer in their own domain, so they

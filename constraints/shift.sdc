@@ -62,17 +62,18 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# scan enable and test mode
-# scan_en is left free and switches between shift and capture. The tester drives it for the
-# chains of every clock, so it has an input delay against each of them.
+# test mode
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 4000 [get_ports test_mode]
 set_input_delay {*}$outside -min 0 [get_ports test_mode]
-foreach clock {core_clk link_clk ring_clk} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 4000 -add_delay [get_ports scan_en]
-    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
-}
+
+# scan enable
+# scan_en is left free, so the registers behind every clock gate are clocked. It reaches the
+# registers and gates of all three clocks, which shift asynchronously, so like the resets it
+# is bounded from the port by one core period instead of counting from one clock. It has no
+# hold check, because the tester changes it only away from the edges of the shift clocks.
+set_max_delay 909 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # resets
 # the reset ports are asynchronous and meet a synchronizer in their own domain, so they
@@ -96,9 +97,5 @@ foreach launch {core_clk link_clk ring_clk} {
         }
         set_max_delay 909 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-
-        # a change of scan_en is timed against the capturing clock's own input delay, and the
-        # same change counted from another clock's edge is not a path
-        set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
     }
 }
