@@ -106,15 +106,6 @@ set ::flow_test_pins_free 0
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# clock gates in shift mode
-# SE of every clock gate is taken as don't care, because its constant 1 makes OpenSTA drop the
-# gate's unconditional CLK to GCLK arc, the only one with a rising edge, and the flops behind the
-# gate would go untimed. That arc has no condition, so its delay does not depend on SE, and the
-# conditional arcs that SE selects between carry the falling edge only, which no flop uses.
-if {$mode eq "shift"} {
-    set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-}
-
 # timing model
 set lib $views/sse_top_${mode}_$corner.lib
 write_timing_model -library_name sse_top_${mode}_$corner -cell_name sse_top $lib

@@ -150,13 +150,6 @@ set ::clock_tree_built 1
 read_sdc {{{constraints}}}
 suppress_message STA 1010
 
-# clock gates in shift mode
-# the views session takes SE of every clock gate as don't care, so that the flops behind the
-# gates are timed, and the reference does the same
-if {{"{mode}" eq "shift"}} {{
-    set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-}}
-
 set out [open {{{records}}} w]
 set block [ord::get_db_block]
 set die [$block getDieArea]
