@@ -234,6 +234,7 @@ module sse_tb;
   int late_tiles[TAGS];
   response late_beats[$];
   credit_return late_credits[$];
+  bit fab_tx_quiet = 1'b0;
 
   // directed cases: forced accepts, a stop of channel 0 after a number of flits, flits in order
   int accept_force[2] = '{-1, -1};
@@ -318,6 +319,10 @@ module sse_tb;
       if (core_rst_n && checks_on && (fab_tx_send == 2'b01 || fab_tx_send == 2'b10)) begin
         vc = fab_tx_send[1] ? 1 : 0;
         last_flit_cycle = core_cycle;
+        if (fab_tx_quiet) begin
+          fail($sformatf("flit on channel %0d (type %h, seq %h) with no beat taken on phy_rx since the core reset",
+                         vc, fab_tx_flit[255:252], fab_tx_flit[251:236]));
+        end
         if (debug) $display("core %0d: flit vc %0d type %h seq %h slot %0d tag %0d tile %0d", core_cycle, vc,
                             fab_tx_flit[255:252], fab_tx_flit[251:236], fab_tx_flit[235:231], fab_tx_flit[230:226], fab_tx_flit[7:0]);
         model.tx_flit(vc, fab_tx_flit);
@@ -454,6 +459,7 @@ module sse_tb;
   int rx_ready_edge = 0;
   int link_edges_in_core_reset = 0;
   int rx_last_core_cycle = 0;
+  bit phy_tx_quiet = 1'b0;
 
   function automatic bit rx_busy();
     if (rx_current != null) return 1'b1;
@@ -555,6 +561,9 @@ module sse_tb;
       end
 
       // beats leaving on phy_tx
+      if (phy_tx_quiet && phy_tx_valid === 1'b1) begin
+        fail($sformatf("phy_tx offers beat %0d of seq %02h after the link reset, with the return FIFO empty", phy_tx_beat, phy_tx_seq));
+      end
       if (checks_on && phy_tx_valid === 1'b1 && phy_tx_ready) begin
         tx_transfers++;
         model.phy_tx(phy_tx_data, phy_tx_beat, phy_tx_seq, link_rst_n);
@@ -1230,6 +1239,7 @@ module sse_tb;
       check_registers($sformatf("after a core reset at LOAD flit %0d", flit));
     end
     check_log();
+    case_ingress_flush_link_stopped();
   endtask
 
   task automatic run_reset_link();
@@ -1321,6 +1331,9 @@ module sse_tb;
     ring_reset_in_handshake(1'b1);
     check_registers("after the ring resets in a handshake");
     case_ring_reset_log_read();
+    case_return_flush_core_stopped(-1);
+    case_return_flush_core_stopped(1);
+    case_return_flush_core_stopped(5);
   endtask
 
   // In test mode the reset ports drive the domains without their synchronizers, so the ready
@@ -1641,6 +1654,7 @@ module sse_tb;
     case_dead_all();
     case_credit_records_in_fails();
     case_head_timeout_every_tile();
+    case_head_timer_paused();
   endtask
 
   task automatic run_misroute();
@@ -3436,6 +3450,135 @@ module sse_tb;
     rx_release_cycle = 0;
     wait_idle(100, 20000);
     check_registers("after a ring reset with a LOG_DATA read waiting");
+  endtask
+
+  // The head timer stands still while the session is disabled and starts again from zero, so a
+  // tag left outstanding across a pause of 900 cycles is taken once the session is enabled.
+  task automatic case_head_timer_paused();
+    int tile;
+    logic [31:0] compared;
+    logic [31:0] status;
+    logic [31:0] fence;
+    logic [31:0] log_status;
+    tile = 32;
+    watchdog_ns += 4000.0;
+    plain_fabric(40);
+    fresh_session(3, 300, 0, 1'b0);
+    rx_release_cycle = 32'h7FFF_FFFF;
+    send_pattern(mask_of('{tile}), 60);
+    wait_until_unloads(1, 2000);
+    reg_write(REG_CONTROL, 32'h0);
+    wait_core(900);
+
+    // all three are read before any is judged, so a failure shows every one
+    reg_read(REG_STATUS, status);
+    reg_read(REG_FENCE0 + tile / 32, fence);
+    reg_read(REG_LOG_STATUS, log_status);
+    if (status[13:8] != 6'd1) begin
+      fail($sformatf("paused session: STATUS reads %h, one outstanding tag expected after 900 cycles with the session disabled", status));
+    end
+    if (fence[tile % 32]) fail($sformatf("paused session: FENCE%0d reads %h, tile %0d fenced with the session disabled", tile / 32, fence, tile));
+    if (log_status != 32'h0) fail($sformatf("paused session: LOG_STATUS reads %h with the session disabled, no record expected", log_status));
+
+    // the four beats follow on consecutive cycles once the session runs again
+    reg_read(REG_COUNT_BASE + CNT_COMPARED, compared);
+    reg_write(REG_CONTROL, 32'h1);
+    rx_release_cycle = core_cycle + 1;
+    wait_idle(100, 3000);
+    if (beats_driven[tile] != 4) fail($sformatf("paused session: %0d beats of tile %0d on fab_rx, 4 expected", beats_driven[tile], tile));
+    reg_expect(REG_COUNT_BASE + CNT_COMPARED, compared + 4, "paused session: COUNT_COMPARED after the session is enabled again");
+    reg_expect(REG_COUNT_BASE + CNT_RX_DROP, 32'h0, "paused session: COUNT_RX_DROP");
+    reg_expect(REG_LOG_STATUS, 32'h0, "paused session: LOG_STATUS after the beats are taken");
+    reg_expect(REG_FENCE0 + tile / 32, 32'h0, "paused session: FENCE after the beats are taken");
+    rx_release_cycle = 0;
+    check_registers("after a pause of the session with a tag outstanding");
+  endtask
+
+  // A core reset with link_clk stopped flushes the read side of the ingress FIFO alone. No beat
+  // taken before the reset may be decoded again once the session is enabled.
+  task automatic case_ingress_flush_link_stopped();
+    int tile;
+    tile = 3;
+    watchdog_ns += 6000.0;
+    plain_fabric(40);
+    fresh_session(2, 1024, 0, 1'b0);
+    for (int i = 0; i < 5; i++) send_pattern(mask_of('{tile}), 60);
+    wait_idle(100, 5000);
+
+    // link_clk stops, then a core reset of five edges
+    link_clock_stopped = 1'b1;
+    wait_core(8);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    model.core_reset();
+    fab.reset();
+
+    // Beats taken in the first link edges after the restart may meet the flush and be lost, so
+    // the tester holds its next packet as it does at a core reset in traffic.
+    rx_on_reset(1'b1);
+    wait_core(5);
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    fab_tx_quiet = 1'b1;
+    wait_core(300);
+    configure(2, 1024, 0, 1'b0);
+    wait_core(600);
+    reg_expect(REG_COUNT_BASE + CNT_COMMITTED, 32'h0, "COUNT_COMMITTED after a core reset with link_clk stopped");
+    reg_expect(REG_COUNT_BASE + CNT_STRAY, 32'h0, "COUNT_STRAY after a core reset with link_clk stopped");
+    fab_tx_quiet = 1'b0;
+
+    // link_clk runs again and a new packet goes through
+    link_clock_stopped = 1'b0;
+    send_pattern(mask_of('{tile}), 60);
+    wait_idle(100, 5000);
+    check_registers("after a core reset with link_clk stopped");
+  endtask
+
+  // A link reset flushes the read side of the return FIFO while core_clk is stopped, from before
+  // the reset or from a link edge of it (the fifth is the release). No beat that has left on phy_tx
+  // may be offered again.
+  task automatic case_return_flush_core_stopped(int stop_edge);
+    int tile;
+    int start;
+    tile = 9;
+    watchdog_ns += 4000.0;
+    plain_fabric(40);
+    tx_low_cycles = 0;
+    tx_ready_percent = 100;
+    fresh_session(2, 1024, tile, 1'b1);
+    start = tx_transfers;
+    for (int i = 0; i < 5; i++) send_pattern(mask_of('{tile}), 60);
+    wait_idle(100, 5000);
+    if (tx_transfers - start != 20) fail($sformatf("return flush: %0d beats on phy_tx for five patterns, 20 expected", tx_transfers - start));
+
+    if (stop_edge < 0) begin
+      core_clock_stopped = 1'b1;
+      repeat (4) @(posedge link_clk);
+    end
+    @(posedge link_clk);
+    #(link_period * 0.3);
+    link_assert();
+    for (int count = 1; count <= 5; count++) begin
+      @(posedge link_clk);
+      if (count == stop_edge) core_clock_stopped = 1'b1;
+    end
+    link_release();
+
+    // The ingress FIFO waits for the core side as well, so phy_rx_ready stays low past the
+    // figure of a link reset alone.
+    rx_ready_edge = 0;
+    phy_tx_quiet = 1'b1;
+    repeat (200) @(posedge link_clk);
+    phy_tx_quiet = 1'b0;
+    core_clock_stopped = 1'b0;
+
+    start = tx_transfers;
+    for (int i = 0; i < 2; i++) send_pattern(mask_of('{tile}), 60);
+    wait_idle(100, 5000);
+    if (tx_transfers - start != 8) fail($sformatf("return flush: %0d beats on phy_tx after the restart, 8 expected", tx_transfers - start));
+    check_registers($sformatf("after a link reset with core_clk stopped from link edge %0d", stop_edge));
   endtask
 
   initial begin
