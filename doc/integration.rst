@@ -535,7 +535,7 @@ constraints are read so that the budget counts from the mean arrival at every co
 
 The constraints drive every input from a ``BUFx4_ASAP7_75t_L``. The reset ports are
 bounded to 909 ps like a crossing. In the shift mode every port has 4 ns outside the
-block.
+block, except the resets and ``scan_en``, which are bounded to 909 ps from the port.
 
 Hand-off views
 --------------
@@ -788,18 +788,16 @@ Ports held by case analysis, directly or through logic, have no arcs.
      - ``scan_en``, ``test_mode`` and ``scan_out[15:0]``, which the AND with ``test_mode``
        holds at 0
    * - shift
-     - ``scan_en`` and ``test_mode`` at 1
-     - ``scan_en`` and ``test_mode``
+     - ``test_mode`` at 1
+     - ``test_mode``
 
-In the shift mode the test enable of every clock gate is held at 1, and OpenSTA then drops
-the gate's unconditional CLK to GCLK arc, the only one with a rising edge. The flops behind
-the gates went untimed, and ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]`` and
-``scan_out[6]``, whose chains start or end on such flops, had no arc in the shift views.
-The shift sessions, and the reference session of the check, therefore take the SE pin of
-every clock gate as don't care (``set_logic_dc``). The arc has no condition, so its delay
-does not depend on SE, and the conditional arcs that SE selects between carry the falling
-edge only, which no flop uses. ``make check-views`` requires an arc on every scan port in
-the shift views.
+In the shift mode ``scan_en`` is not held, so every clock gate passes the clock and the
+flops and macros behind the gates are timed. ``scan_en`` reaches the registers and gates of
+all three clocks, which shift asynchronously, so it is bounded like the resets: at most one
+core period (909 ps, with clock latency ignored) from the port to every SE pin, and no hold
+check. The chip's test controller must therefore change ``scan_en`` at least that long
+before the next edge of any shift clock and never at an edge. ``make check-views``
+requires an arc on every scan port in the shift views.
 
 The model carries none of the block's port delays, external loads, derates or clock
 uncertainty, and the top level applies its own.
