@@ -19,8 +19,10 @@ Release 2.0
 
 Release 2.0 is a new layout of the block, built from the RTL of release 1.1 with clock
 gates on every macro clock pin and on the idle register banks. Its figures come from the
-closure run (run record "Release 2.0: closure"); the release run repeats that build from a
-fresh clone. For the chip it changes the following:
+closure run (run record "Release 2.0: closure"), a block of the RTL before the mends of the
+head timer and the two-clock FIFO flush and with the shift constraints before ``scan_en``
+was left free. The new layout of the mended RTL has not been signed off yet, so the figures
+below will change with it. For the chip it changes the following:
 
 - Outline and pins: none. The die (349.92 x 90.72 um), the core, the 1,244 pins of the
   abstract (supplies included), their layers, positions, order and edges are those of

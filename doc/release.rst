@@ -15,24 +15,34 @@ the run records "Power breakdown of release 1.1" and "Idle power of release 1.1"
 plan, "Power". The gated RTL (b6718b3, frozen since) and the flow through the gates are
 judged in the run records "Clock gating trials" and "Release 2.0: first full pass".
 
-The run record "Release 2.0: closure" closes the block: with the flow of 8f474ec and the
-views of 8bdd33b, ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` gave ``SIGNOFF PASS
-sse: 29 passed`` with every own script passing, and wrote ``runs/signoff.csv``: setup
-+17.0 ps and hold +3.8 ps, clock slew 32.5 ps, 55.91 mW on the workload (15.47 mW in the
-standard cells) and 14.40 mW idle. The views under ``views/`` and the integration notes,
-"Release 2.0", are those of that block.
+The run record "Release 2.0: closure" closed a block of the RTL before the mends below:
+with the flow of 8f474ec and the views of 8bdd33b, ``make -j3 THREADS=4
+SIGNOFF_FLAGS=--record signoff`` gave ``SIGNOFF PASS sse: 29 passed`` with every own
+script passing.
+
+Two faults of that RTL were then mended in 34ca508, each with a bench case that fails
+before the mend (run record "Release 2.0: head timer, FIFO flush and shift-mode timing").
+The head timer now stands still while ``SESSION_ENABLE`` is clear, and each side of a
+two-clock FIFO leaves its flush only once it has seen the other side's flush or its answer,
+so that a core or link reset with the other clock stopped no longer lets old entries be read
+again. The shift mode no longer holds ``scan_en`` at 1, so the registers behind the clock
+gates are timed in it, and ``scan_en`` is bounded from the port by one core period. The
+closure block therefore no longer stands for main. A new layout of the mended RTL
+was routed with no violation, but its ECO stage, views and sign-off have not run, so the
+views under ``views/``, ``runs/signoff.csv`` and the figures of the integration notes,
+"Release 2.0", are still those of the closure block.
 
 Release 2.0 is not yet signed off. Its release run is ``make -j3 THREADS=4 signoff`` from a
-fresh clone of the commit that carries this record, with an empty ``build/`` and without
-``--record``, and then ``signoff run signoff/sse.toml --release`` alone on that build, which
-plants the release faults: those of release 1.0.1 and the three of the gating
+fresh clone of the release commit, with an empty ``build/`` and without ``--record``, and
+then ``signoff run signoff/sse.toml --release`` alone on that build, which plants the
+release faults: those of release 1.0.1 and the three of the gating
 (``gate_reset_term_removed``, ``pipeline_gate_late``, ``macro_write_gate_read_enable``).
 Power recovery by resizing and swaps to the R flavour was not run; the breakdown of the
 closure block bounds its reach at a few tenths of a milliwatt. The placement stage did not
 repeat in one of three runs from the same inputs (one cell's orientation, undone by the
 tree stage; run record "Release 2.0: closure", "Repeatability of the placement"), so the
-release build's stage databases are compared with the closure build's before its sign-off
-is trusted to match the committed views and record.
+release build's stage databases are compared with those of the build that gave the
+committed views and record before its sign-off is trusted to match them.
 
 Release 1.1
 -----------

@@ -274,3 +274,12 @@ Runs
      - 0
      - 0 over the deck
      - 9,868
+   * - :doc:`26_mends`
+     - 34ca508 (RTL), b6aac23 (flow inputs), 8ecfe96 (bench)
+     - head timer and two-clock FIFO flush mended, shift mode times the gated registers; bench cases fail before the mends; new layout routed with 0 violations, its ECO stage and sign-off not finished
+     - +3.8 ps routed
+     - 0
+     - -0.0 ps routed (ECO stage not finished)
+     - 0
+     - 0 routed (sign-off deck not run)
+     - not read

@@ -10,8 +10,9 @@ clock of 1.0 GHz from the PHY and a 100 MHz register ring.
 
 <img src="runs/floorplan.png" width="640" alt="Routed block of release 2.0: standard cells shaded by unit, the 22 macros, pins by interface, M6 and M7 straps">
 
-The picture is the routed block of release 2.0 from its closure run
-(`make picture-floorplan`, `6_final.odb` of runs/25_closure.rst, flow of 8f474ec).
+The picture is the routed closure block of release 2.0, built from the RTL before the mends
+of runs/26_mends.rst (`make picture-floorplan`, `6_final.odb` of runs/25_closure.rst, flow
+of 8f474ec).
 
 ## Releases
 
@@ -20,7 +21,7 @@ The picture is the routed block of release 2.0 from its closure run
 | 1.0 | 9aafe5b | runs/13_release_run.rst | signed off; superseded by 1.0.1 |
 | 1.0.1 | 61b7dac | runs/15_release_1_0_1.rst | signed off |
 | 1.1 | 0424f66 | runs/18_release_1_1.rst | **signed off, the current release** |
-| 2.0 | not yet released | runs/20_fold.rst to runs/25_closure.rst | closure run: `SIGNOFF PASS`, every own script passing; release run not yet made |
+| 2.0 | not yet released | runs/20_fold.rst to runs/26_mends.rst | mended RTL and shift-mode constraints; its new layout is open |
 
 Release 1.1 is the signed-off release: `make -j3 THREADS=4 signoff` from a fresh clone of
 0424f66 gave `SIGNOFF PASS` for `sse` and `sse_eco1` with every own script passing, and
@@ -32,48 +33,55 @@ Release 2.0 is the next base: the function of release 1.1 folded into the RTL, w
 same ports, registers, outline and pin order, and its power recovered by clock gates on the
 42 macro clock pins and on the idle register banks (134 gates; plan, "Power").
 
-- **RTL freeze.** The RTL of release 2.0 is frozen as it stands since b6718b3 (the gating
-  merge; `rtl/` last changed in 4fd4354). The first full pass and the closure run went
-  through on it. A later change to `rtl/` needs a reason from a report, a review or a
-  failing test, named in its commit.
-- Closure (runs/25_closure.rst): `make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff` on a
-  clean checkout of 8bdd33b gave `SIGNOFF PASS sse: 29 passed` with every own script
-  passing, and recorded `runs/signoff.csv` from that block.
-- Open: `make signoff` from a fresh clone of the release commit with an empty `build/`,
-  then `signoff run signoff/sse.toml --release` alone on that build, which also plants the
-  release faults (doc/release.rst, "Release 2.0"). A fresh build of c76671e placed one cell
-  in another orientation than the closure build did, which its clock tree stage undid: its
-  tree, global route and routed databases equal the closure build's by SHA-256
-  (runs/25_closure.rst, "Repeatability of the placement"). Its later stages had not run
-  when the session ended. Power recovery by resizing and R-flavour
-  swaps was not run (bounded at a few tenths of a milliwatt by the breakdown of
-  runs/25_closure.rst). Survivors of the mutant draws and the hold buffers' cause are listed
-  in runs/23_gating_trials.rst and runs/25_closure.rst.
+- **RTL freeze.** The RTL of release 2.0 is frozen as it stands since 34ca508, which mended
+  two faults, each with a bench case that fails before the mend: the head timer counted
+  while the session was off, and a two-clock FIFO left its flush while the clock of its
+  other side was stopped, so that old entries were read again (runs/26_mends.rst). A later
+  change to `rtl/` needs a reason from a report, a review or a failing test, named in its
+  commit.
+- **Shift mode.** `constraints/shift.sdc` no longer holds `scan_en` at 1, so every register
+  and macro behind a clock gate is timed in the shift mode, and `scan_en` is bounded from
+  the port to every SE pin by one core period, like the resets.
+- **Open: the new layout.** The closure block (runs/25_closure.rst, `SIGNOFF PASS` on
+  8bdd33b) was built from the RTL before the mends and with the old shift constraints, and
+  no longer stands for main. A new layout of b6aac23's flow inputs
+  was routed with 0 violations (+3.8 ps setup at SS before its ECO stage), but its ECO
+  stage, views and sign-off have not run, so `views/` and `runs/signoff.csv` are still
+  those of the closure block (runs/26_mends.rst).
+- Also open: the release run (`make signoff` from a fresh clone of the release commit, then
+  `signoff run signoff/sse.toml --release` alone on that build, which plants the release
+  faults), and power recovery by resizing and R-flavour swaps (bounded at a few tenths of a
+  milliwatt by the breakdown of runs/25_closure.rst). Survivors of the mutant draws and
+  the hold buffers' cause are listed in runs/23_gating_trials.rst, runs/25_closure.rst and
+  runs/26_mends.rst.
 
 ## Targets of release 2.0 against measured results
 
-Figures of the closure run (runs/25_closure.rst): the block built by the flow of 8f474ec,
-signed off with the views and record of 8bdd33b. Not yet repeated by a release run.
+The bench rows are of the mended RTL and bench of 8ecfe96 (runs/26_mends.rst). Every other
+figure is of the closure run (runs/25_closure.rst), the block built from the RTL before the
+mends by the flow of 8f474ec and signed off with the views and record of 8bdd33b. Those rows
+stay open until the new layout is signed off.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | compare rate, sustained, R = 128 | at least 950 beats per 1,000 cycles | 969 | met |
-| bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 17 of 17; 100%, 100%; 29 of 30, 19 of 20 (draws of seeds 3 to 5: 27 to 29 of 30, 18 to 20 of 20) | met |
-| bench on the netlists | every run | 24 of 24 | met |
-| setup, core_clk 909 ps at SS, 5% OCV | >= 0 | +17.0 ps | met |
-| hold, SS and FF | >= 0 | +13.3 ps SS, +3.8 ps FF | met |
-| port skew | locked limits | core 43.5 of 45.45 ps, link 38.6 of 50 ps | met |
-| slew, clock slew | 0.32 ns; 60 ps at TT | 0.273 ns; 32.5 ps | met |
-| DRC, LVS | no violation | 0 over 258 rules; 0 shorts, 0 opens | met |
-| static IR drop | at most 3% | 0.81% VDD, 0.86% VSS | met |
-| power on the workload | at most 126.0 mW | 55.91 mW (1.1: 180.1) | met |
-| power in the standard cells | at most 24.7 mW | 15.47 mW (1.1: 27.4) | met |
-| idle power, fixed macro figures aside | at most 37.03 mW | 14.40 mW (1.1: 148.12) | met |
-| outline, utilization | die at most 31,745 um2; 48% starting | 349.92 x 90.72 um (as 1.1); 47.11% starting, 55.31% final | met |
-| scan | 16 chains, shift through all | 3,203 bits through all 16 | met |
-| four-state run | no unknown control output after reset | 0 of 7 | met |
-| hand-off views | every port within 3 ps of the routed block | 8 views, 1,242 ports | met |
-| hand-off | files and a manifest of a clean tree | 18 files, commit 8bdd33b, tree clean | met (release run open) |
+| bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 17 of 17; 973 of 973 lines, 412 of 412 branches; 28 of 30, 19 of 20 | met |
+| bench on the netlists | every run | 24 of 24 | open (closure block: met) |
+| setup, core_clk 909 ps at SS, 5% OCV | >= 0 | +17.0 ps | open (closure block: met) |
+| shift mode: registers behind clock gates, `scan_en` | setup and hold in every mode; `scan_en` within 909 ps | not yet measured on a block of main | open |
+| hold, SS and FF | >= 0 | +13.3 ps SS, +3.8 ps FF | open (closure block: met) |
+| port skew | locked limits | core 43.5 of 45.45 ps, link 38.6 of 50 ps | open (closure block: met) |
+| slew, clock slew | 0.32 ns; 60 ps at TT | 0.273 ns; 32.5 ps | open (closure block: met) |
+| DRC, LVS | no violation | 0 over 258 rules; 0 shorts, 0 opens | open (closure block: met) |
+| static IR drop | at most 3% | 0.81% VDD, 0.86% VSS | open (closure block: met) |
+| power on the workload | at most 126.0 mW | 55.91 mW (1.1: 180.1) | open (closure block: met) |
+| power in the standard cells | at most 24.7 mW | 15.47 mW (1.1: 27.4) | open (closure block: met) |
+| idle power, fixed macro figures aside | at most 37.03 mW | 14.40 mW (1.1: 148.12) | open (closure block: met) |
+| outline, utilization | die at most 31,745 um2; 48% starting | 349.92 x 90.72 um (as 1.1); 47.11% starting, 55.31% final | open (closure block: met) |
+| scan | 16 chains, shift through all | 3,203 bits through all 16 | open (closure block: met) |
+| four-state run | no unknown control output after reset | 0 of 7 | open (closure block: met) |
+| hand-off views | every port within 3 ps of the routed block | 8 views, 1,242 ports | open (closure block: met) |
+| hand-off | files and a manifest of a clean tree | 18 files, commit 8bdd33b, tree clean | open |
 | release faults | each caught | not run (planted only by the release run) | open |
 
 ## Building and testing
