@@ -28,7 +28,8 @@ so that a core or link reset with the other clock stopped no longer lets old ent
 again. The shift mode no longer holds ``scan_en`` at 1, so the registers behind the clock
 gates are timed in it, and ``scan_en`` is bounded from the port by one core period. The
 closure block therefore no longer stands for main. A new layout of the mended RTL
-was routed with no violation, but its ECO stage, views and sign-off have not run, so the
+was routed with no violation, but its ECO stage ends with hold at FF 2.8 ps short, so its
+views and sign-off have not run, and the
 views under ``views/``, ``runs/signoff.csv`` and the figures of the integration notes,
 "Release 2.0", are still those of the closure block.
 

@@ -138,20 +138,35 @@ for the bench and continuous-integration runs above:
      - +3.8 ps
      - -0.0 ps (FF), +15.5 ps (SS)
      - 0 violations; 2 clock pins over 55 ps of clock slew at SS
+   * - ECO stage
+     - +12.3 ps
+     - -2.8 ps (FF), +9.9 ps (SS)
+     - 31 cells added, 0 clock pins over 60 ps; end gate fails
 
-The figures are the stages' own reports (setup of ``core_clk``, hold at FF unless named).
-Global route needed two rounds of repair to reach no overflow with +21.6 ps, as the closure
+The figures are the stages' own reports (setup of ``core_clk`` at SS, hold at FF unless named).
+Global route reached +21.6 ps after two rounds of repair, with no overflow, as the closure
 build did (+20.7 ps). Detailed routing took 98 minutes at eight threads, three times the
 closure build's 33: its first three iterations left 31,245, 6,063 and 5,106 violations, the
-later ones 1 and then none. The ECO stage then split two clock leaves, added 31 cells and
-moved four output buffers toward their ports, and routed 121 nets again; its routing left
-687 violations after its first iteration and had not ended when this record was written.
-Its end gate, the final stage, the views and ``make signoff`` have therefore not run on
-this layout, and no figure of the sign-off command stands for it. The views under
-``views/`` and ``runs/signoff.csv`` are still those of the closure block.
+later ones 1 and then none. The ECO stage then split two clock leaves, repaired six slew
+violations (10 buffers) and 18 hold endpoints (19 hold buffers) on estimated parasitics,
+moved four output buffers toward their ports, and routed 121 nets again with no violation
+left. Its end gate failed:
 
-Still to be done on this layout: the ECO stage to its gate, ``make update-views`` and a
-commit of the views, then ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` on a clean
-checkout of that commit with every own script, and the commit of ``runs/signoff.csv``.
-The setup margin after routing, +3.8 ps, is thinner than the +5.3 ps of the first full pass
-(run record "Release 2.0: first full pass"), and hold at FF needs the ECO stage's repair.
+.. code-block:: text
+
+   eco: start setup 3.8 ps at SS, hold -0.0 ps at FF and 15.5 ps at SS, 0 slew and 0 capacitance violations
+   eco: end setup 12.3 ps at SS, hold -2.8 ps at FF and 9.9 ps at SS, 0 slew and 0 capacitance violations, 0 router markers
+   eco: end 0 clock pins over 60 ps of clock slew at SS
+   eco: fails on hold -2.8 ps
+   eco: FAIL, database kept as 6_eco_failed.odb
+
+The failing hold path was not read. The final stage, the views and ``make signoff`` have
+therefore not run on this layout, and no figure of the sign-off command stands for it. The
+views under ``views/`` and ``runs/signoff.csv`` are still those of the closure block.
+
+Still to be done on this layout: read the hold path that fails at FF after the ECO
+stage's routing (``6_eco_failed.odb`` with its extraction), find why the repair on
+estimated parasitics fell short, and put the fix into the ECO stage; then the final stage,
+``make update-views`` and a commit of the views, ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record
+signoff`` on a clean checkout of that commit with every own script, and the commit of
+``runs/signoff.csv``.

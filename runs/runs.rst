@@ -276,10 +276,10 @@ Runs
      - 9,868
    * - :doc:`26_mends`
      - 34ca508 (RTL), b6aac23 (flow inputs), 8ecfe96 (bench)
-     - head timer and two-clock FIFO flush mended, shift mode times the gated registers; bench cases fail before the mends; new layout routed with 0 violations, its ECO stage and sign-off not finished
-     - +3.8 ps routed
+     - head timer and two-clock FIFO flush mended, shift mode times the gated registers; bench cases fail before the mends; new layout routed with 0 violations; the ECO stage's gate fails on hold -2.8 ps at FF (setup +12.3 ps), so final, views and sign-off did not run
+     - +12.3 ps after the ECO stage
      - 0
-     - -0.0 ps routed (ECO stage not finished)
+     - -2.8 ps after the ECO stage
      - 0
      - 0 routed (sign-off deck not run)
      - not read

@@ -45,9 +45,9 @@ same ports, registers, outline and pin order, and its power recovered by clock g
 - **Open: the new layout.** The closure block (runs/25_closure.rst, `SIGNOFF PASS` on
   8bdd33b) was built from the RTL before the mends and with the old shift constraints, and
   no longer stands for main. A new layout of b6aac23's flow inputs
-  was routed with 0 violations (+3.8 ps setup at SS before its ECO stage), but its ECO
-  stage, views and sign-off have not run, so `views/` and `runs/signoff.csv` are still
-  those of the closure block (runs/26_mends.rst).
+  was routed with 0 violations, but the end gate of its ECO stage fails on hold at FF
+  (-2.8 ps, setup +12.3 ps at SS), so its views and sign-off have not run, and `views/`
+  and `runs/signoff.csv` are still those of the closure block (runs/26_mends.rst).
 - Also open: the release run (`make signoff` from a fresh clone of the release commit, then
   `signoff run signoff/sse.toml --release` alone on that build, which plants the release
   faults), and power recovery by resizing and R-flavour swaps (bounded at a few tenths of a
