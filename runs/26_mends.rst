@@ -160,13 +160,28 @@ left. Its end gate failed:
    eco: fails on hold -2.8 ps
    eco: FAIL, database kept as 6_eco_failed.odb
 
-The failing hold path was not read. The final stage, the views and ``make signoff`` have
+The failing paths were read at FF on ``6_eco_failed.odb`` with the stage's own extraction
+(``6_eco_end.spef``), in an OpenROAD session outside the project with the flow's
+constraints. Four endpoints fail, all scan shift paths from a chain neighbour's QN
+straight into SI with no logic between:
+
+.. code-block:: text
+
+   u_egress.u_tags.gen_tag[13].tag_tile[1]$_DFF_P_/SI   -2.77 (VIOLATED)
+   u_egress.u_tags.gen_tag[13].tag_tile[3]$_DFF_P_/SI   -2.24 (VIOLATED)
+   u_egress.u_tags.gen_tag[13].tag_tile[2]$_DFF_P_/SI   -1.71 (VIOLATED)
+   u_egress.load_mask[136]$_DFF_P_/SI                    -0.23 (VIOLATED)
+
+On the worst one the launch clock (``gen_tag[9].tag_tile[0]``) arrives at 172.1 ps and the
+capture clock at 209.7 ps, 37.6 ps later, and QN to SI takes 29.7 ps. Whether the ECO
+stage's split of ``clknet_leaf_12_core_clk`` moved these capture clocks after its hold
+repair, or the repair's estimate fell short, was not checked. The final stage, the views and ``make signoff`` have
 therefore not run on this layout, and no figure of the sign-off command stands for it. The
 views under ``views/`` and ``runs/signoff.csv`` are still those of the closure block.
 
-Still to be done on this layout: read the hold path that fails at FF after the ECO
-stage's routing (``6_eco_failed.odb`` with its extraction), find why the repair on
-estimated parasitics fell short, and put the fix into the ECO stage; then the final stage,
+Still to be done on this layout: find which of the two causes above holds and put the fix
+into the ECO stage (a hold repair after the leaf splits, or with margin on these chain
+links); then the final stage,
 ``make update-views`` and a commit of the views, ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record
 signoff`` on a clean checkout of that commit with every own script, and the commit of
 ``runs/signoff.csv``.
