@@ -8,13 +8,27 @@ foreach lib $::env(LIBS_SS) {
 foreach lib $::env(LIBS_FF) {
     read_liberty -corner ff $lib
 }
-read_db $out/6_route.odb
+# The first round repairs the routed block. A repair judges its new and rerouted nets without
+# their routed wires, so a clock pin or a path can come out of the repair's own route worse
+# than the repair took it. When the end gate fails, a second round repairs the failed
+# database on its own extraction (ECO_ROUND=2, run by the Makefile).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+    set start_odb $out/6_route.odb
+    set start_spef $out/6_eco_start.spef
+} else {
+    set start_odb $out/6_eco_round1.odb
+    set start_spef $out/6_eco_round1.spef
+}
+puts "eco: round $round from [file tail $start_odb] and [file tail $start_spef]"
+read_db $start_odb
 set block [ord::get_db_block]
 file mkdir $out/reports
 
-# parasitics of the routed block, extracted by flow/eco_extract.tcl, read into each corner
-read_spef -corner ss $out/6_eco_start.spef
-read_spef -corner ff $out/6_eco_start.spef
+# parasitics of the routed block, extracted by flow/eco_extract.tcl or by the first round's
+# end gate, read into each corner
+read_spef -corner ss $start_spef
+read_spef -corner ff $start_spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -49,15 +63,15 @@ puts [format "eco: start setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at 
 set scan_en_start [scan_en_slack]
 set late_start [late_worst]
 puts [format "eco: start scan_en %.1f ps within the repair bound at SS, fabric accept registers %.1f ps from the mean at SS" $scan_en_start $late_start]
-set long_start [long_port_wires [port_wire_resistance $out/6_eco_start.spef] $block $port_wire_limit]
+set long_start [long_port_wires [port_wire_resistance $start_spef] $block $port_wire_limit]
 puts [format "eco: start %d output port wires over %.0f ohm" [dict size $long_start] $port_wire_limit]
 dict for {name ohms} $long_start {
     puts [format "eco:   %s %.0f ohm" $name $ohms]
 }
 
-# The stage passes the database through unchanged when the routed block meets every check
-# with its margins.
-if {$setup_start >= $setup_margin && $hold_start >= $hold_margin && $slews_start == 0 && $caps_start == 0
+# The first round passes the database through unchanged when the routed block meets every
+# check with its margins.
+if {$round == 1 && $setup_start >= $setup_margin && $hold_start >= $hold_margin && $slews_start == 0 && $caps_start == 0
     && [dict size $long_start] == 0 && [llength $clock_slews_start] == 0 && $scan_en_start >= $setup_margin
     && $late_start <= $late_repair} {
     puts "eco: margins met, database unchanged"
@@ -145,6 +159,9 @@ dict for {name net} $leaves {
     set chosen ""
     foreach size {BUFx12f BUFx16f BUFx24} {
         set master $size$flavour
+        if {$master eq $first} {
+            continue
+        }
         if {[llength [get_lib_cells $master]] == 0} {
             error "eco: no library cell $master for the clock leaf $name"
         }
@@ -166,6 +183,7 @@ dict for {name net} $leaves {
 }
 puts "eco: $clock_upsized clock leaf buffers upsized"
 set clock_splits 0
+set split_index 0
 dict for {name net} $to_split {
     set driver [[$net getFirstOutput] getInst]
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
@@ -195,8 +213,11 @@ dict for {name net} $to_split {
         incr x [lindex $sink 1]
         incr y [lindex $sink 2]
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$clock_splits]
-    set branch [odb::dbNet_create $block clknet_eco_$clock_splits]
+    while {[$block findInst clkbuf_eco_$split_index] ne "NULL" || [$block findNet clknet_eco_$split_index] ne "NULL"} {
+        incr split_index
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$split_index]
+    set branch [odb::dbNet_create $block clknet_eco_$split_index]
     incr clock_splits
     $branch setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]

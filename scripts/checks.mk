@@ -20,8 +20,9 @@ ECO_BAD_PORT ?= phy_tx_valid
 ECO_HOLD_DIR := build/checks/eco_hold
 ECO_HOLD_PS ?= 30
 ECO_CLOCK_DIR := build/checks/eco_clock
-ECO_GATE_START_SPEF ?= $(OUT_DIR)/6_eco_start.spef
-ECO_GATE_LOG ?= $(OUT_DIR)/logs/6_eco.log
+# the files of the ECO stage's last round
+ECO_GATE_START_SPEF ?= $(if $(wildcard $(OUT_DIR)/6_eco_round1.spef),$(OUT_DIR)/6_eco_round1.spef,$(OUT_DIR)/6_eco_start.spef)
+ECO_GATE_LOG ?= $(if $(wildcard $(OUT_DIR)/logs/6_eco_round2.log),$(OUT_DIR)/logs/6_eco_round2.log,$(OUT_DIR)/logs/6_eco.log)
 # idle bound: a quarter of the 148.12 mW that the release 1.1 block drew under the idle
 # testbench, less the fixed macro figures (run record "Idle power of release 1.1")
 IDLE_BOUND_MW ?= 37.03
