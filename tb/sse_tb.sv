@@ -1239,6 +1239,7 @@ module sse_tb;
       check_registers($sformatf("after a core reset at LOAD flit %0d", flit));
     end
     check_log();
+    case_load_header_reset();
     case_ingress_flush_link_stopped();
   endtask
 
@@ -3492,6 +3493,68 @@ module sse_tb;
     reg_expect(REG_FENCE0 + tile / 32, 32'h0, "paused session: FENCE after the beats are taken");
     rx_release_cycle = 0;
     check_registers("after a pause of the session with a tag outstanding");
+  endtask
+
+  // core reset at a LOAD header: the header is taken at edge planned + 2, core_rst_n falls after edge planned + 1 + offset
+  task automatic case_load_header_reset();
+    int tile;
+    int planned;
+    int in_reset;
+    bit header_seen;
+    bit header_in_reset;
+    string header_text;
+    watchdog_ns += 8000.0;
+    plain_fabric(40);
+    in_reset = 0;
+    for (int offset = -1; offset <= 1; offset++) begin
+      tile = 60 + offset;
+      fresh_session(2, 1024, 0, 1'b0);
+      accept_force[0] = 0;
+      send_pattern(mask_of('{tile}), 60);
+      while (rx_busy()) @(posedge link_clk);
+      wait_core(60);
+      @(posedge core_clk);
+      #0.05;
+      planned = core_cycle;
+      accept_force[0] = 1;
+      header_seen = 1'b0;
+      header_in_reset = 1'b0;
+      for (int edge_index = 0; edge_index < 4; edge_index++) begin
+        if (!header_seen && fab_tx_send === 2'b01 && fab_tx_flit[255:252] == 4'h1 && fab_tx_flit[143:0] == mask_of('{tile})) begin
+          header_seen = 1'b1;
+          header_in_reset = !core_rst_n;
+        end
+        if (edge_index == offset + 1) begin
+          #(core_period * 0.3 - 0.05);
+          core_rst_n = 1'b0;
+          core_assert_time = $realtime;
+          model.core_reset();
+          fab.reset();
+        end
+        @(posedge core_clk);
+        #0.05;
+      end
+      if (header_in_reset) in_reset++;
+      wait_core(8);
+      #(core_period * 0.37);
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+      load_flit_index = 0;
+      wait_core(20);
+      if (!header_seen) header_text = "not sent";
+      else if (header_in_reset) header_text = "on fab_tx after core_rst_n fell";
+      else header_text = "on fab_tx before core_rst_n fell";
+      reg_expect(REG_COUNT_BASE + CNT_LOADS, 32'h0,
+                 $sformatf("COUNT_LOADS after a core reset at offset %0d from the LOAD header take (header %s), no LOAD sent since",
+                           offset, header_text));
+    end
+    if (in_reset == 0) fail("LOAD header reset case: no LOAD header left on fab_tx after core_rst_n fell");
+
+    // one LOAD in the next session
+    configure(2, 1024, 0, 1'b0);
+    send_pattern(mask_of('{tile}), 60);
+    wait_idle(100, 5000);
+    check_registers("after core resets at a LOAD header");
   endtask
 
   // A core reset with link_clk stopped flushes the read side of the ingress FIFO alone. No beat
