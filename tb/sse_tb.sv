@@ -3495,10 +3495,10 @@ module sse_tb;
     check_registers("after a pause of the session with a tag outstanding");
   endtask
 
-  // core reset at a LOAD header: the header is taken at edge planned + 2, core_rst_n falls after edge planned + 1 + offset
+  // A LOAD header waits for channel 0's accept and is taken two edges after accept rises.
+  // core_rst_n falls one cycle before, in or one cycle after the cycle of the take.
   task automatic case_load_header_reset();
     int tile;
-    int planned;
     int in_reset;
     bit header_seen;
     bit header_in_reset;
@@ -3515,7 +3515,6 @@ module sse_tb;
       wait_core(60);
       @(posedge core_clk);
       #0.05;
-      planned = core_cycle;
       accept_force[0] = 1;
       header_seen = 1'b0;
       header_in_reset = 1'b0;
