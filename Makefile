@@ -275,15 +275,18 @@ ECO_INPUTS := flow/eco.tcl flow/eco_gate.tcl constraints/func.sdc $(OUT_DIR)/6_r
 $(STAMP_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-# A first round whose end gate fails leaves 6_eco_failed.odb and its extraction, and a second
-# round repairs them. Any other failure stops the stage.
+# A round whose end gate fails leaves 6_eco_failed.odb and its extraction, which the next
+# round repairs, up to three rounds. Any other failure stops the stage.
 $(OUT_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
 	@mkdir -p $(LOG_DIR)
-	rm -f $(OUT_DIR)/6_eco_failed.odb $(OUT_DIR)/6_eco_round1.odb $(OUT_DIR)/6_eco_round1.spef $(LOG_DIR)/6_eco_round2.log
-	ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco.log || { \
-	    test -e $(OUT_DIR)/6_eco_failed.odb && \
-	    mv $(OUT_DIR)/6_eco_failed.odb $(OUT_DIR)/6_eco_round1.odb && mv $(OUT_DIR)/6_eco_end.spef $(OUT_DIR)/6_eco_round1.spef && \
-	    ECO_ROUND=2 ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/6_eco_round2.log; }
+	rm -f $(OUT_DIR)/6_eco_failed.odb $(OUT_DIR)/6_eco_round*.odb $(OUT_DIR)/6_eco_round*.spef $(LOG_DIR)/6_eco_round*.log
+	for round in 1 2 3; do \
+	    log=$(LOG_DIR)/6_eco$$(test $$round -eq 1 || echo _round$$round).log; \
+	    ECO_ROUND=$$round ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1 | tee $$log && exit 0; \
+	    test $$round -lt 3 && test -e $(OUT_DIR)/6_eco_failed.odb || exit 1; \
+	    mv $(OUT_DIR)/6_eco_failed.odb $(OUT_DIR)/6_eco_round$$round.odb; \
+	    mv $(OUT_DIR)/6_eco_end.spef $(OUT_DIR)/6_eco_round$$round.spef; \
+	done
 
 # final views and timing
 FINAL_INPUTS := flow/final.tcl flow/chains.tcl constraints/func.sdc $(PLATFORM_DIR)/platform.sha $(OUT_DIR)/6_eco.odb $(LIBS_SS) $(LIBS_FF)

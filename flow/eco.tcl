@@ -10,23 +10,23 @@ foreach lib $::env(LIBS_FF) {
 }
 # The first round repairs the routed block. A repair judges its new and rerouted nets without
 # their routed wires, so a clock pin or a path can come out of the repair's own route worse
-# than the repair took it. When the end gate fails, a second round repairs the failed
-# database on its own extraction (ECO_ROUND=2, run by the Makefile).
+# than the repair took it. When the end gate fails, the next round repairs the failed
+# database on its own extraction (ECO_ROUND, up to three rounds, run by the Makefile).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
     set start_odb $out/6_route.odb
     set start_spef $out/6_eco_start.spef
 } else {
-    set start_odb $out/6_eco_round1.odb
-    set start_spef $out/6_eco_round1.spef
+    set start_odb $out/6_eco_round[expr {$round - 1}].odb
+    set start_spef $out/6_eco_round[expr {$round - 1}].spef
 }
 puts "eco: round $round from [file tail $start_odb] and [file tail $start_spef]"
 read_db $start_odb
 set block [ord::get_db_block]
 file mkdir $out/reports
 
-# parasitics of the routed block, extracted by flow/eco_extract.tcl or by the first round's
-# end gate, read into each corner
+# parasitics of the routed block, extracted by flow/eco_extract.tcl or by the end gate of
+# the round before, read into each corner
 read_spef -corner ss $start_spef
 read_spef -corner ff $start_spef
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -20,9 +20,10 @@ ECO_BAD_PORT ?= phy_tx_valid
 ECO_HOLD_DIR := build/checks/eco_hold
 ECO_HOLD_PS ?= 30
 ECO_CLOCK_DIR := build/checks/eco_clock
-# the files of the ECO stage's last round
-ECO_GATE_START_SPEF ?= $(if $(wildcard $(OUT_DIR)/6_eco_round1.spef),$(OUT_DIR)/6_eco_round1.spef,$(OUT_DIR)/6_eco_start.spef)
-ECO_GATE_LOG ?= $(if $(wildcard $(OUT_DIR)/logs/6_eco_round2.log),$(OUT_DIR)/logs/6_eco_round2.log,$(OUT_DIR)/logs/6_eco.log)
+# the log of the ECO stage's last round and the extraction that round started from
+ECO_LAST_ROUND = $(lastword 1 $(sort $(patsubst $(OUT_DIR)/logs/6_eco_round%.log,%,$(wildcard $(OUT_DIR)/logs/6_eco_round*.log))))
+ECO_GATE_START_SPEF ?= $(if $(filter 1,$(ECO_LAST_ROUND)),$(OUT_DIR)/6_eco_start.spef,$(OUT_DIR)/6_eco_round$(word $(ECO_LAST_ROUND),0 1 2).spef)
+ECO_GATE_LOG ?= $(if $(filter 1,$(ECO_LAST_ROUND)),$(OUT_DIR)/logs/6_eco.log,$(OUT_DIR)/logs/6_eco_round$(ECO_LAST_ROUND).log)
 # idle bound: a quarter of the 148.12 mW that the release 1.1 block drew under the idle
 # testbench, less the fixed macro figures (run record "Idle power of release 1.1")
 IDLE_BOUND_MW ?= 37.03
