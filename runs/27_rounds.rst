@@ -96,8 +96,16 @@ The split's new nets have no parasitics in that session (``EST-0027``), the weak
 ``flow/eco.tcl`` names beside the split, so its hold repair misjudged the clock behind them.
 The third round reads them routed.
 
-The third round added 28 hold buffers and routed 104 nets again; its end gate had not
-reported when this record was written.
+The third round read the second round's extraction, added 28 hold buffers and routed 104
+nets again, and its end gate passed:
+
+.. code-block:: text
+
+   eco: end setup 12.9 ps at SS, hold 5.1 ps at FF and 18.0 ps at SS, 0 slew and 0 capacitance violations, 0 router markers
+   eco: end 0 clock pins over 60 ps of clock slew at SS
+   eco: end scan_en 44.2 ps within the shift mode's bound at SS, fabric accept registers 38.8 ps from the mean at SS
+   eco: end 0 output port wires over 1000 ohm
+   eco: PASS
 
 The first two rounds ran under the two-round recipe of 8338a98. The third ran by hand with
 the command of the three-round recipe, on the files that the recipe would have left, and the

@@ -48,7 +48,7 @@ same ports, registers, outline and pin order, and its power recovered by clock g
   block. The routed block of that build differed from the one its flow inputs give, and on
   a clean build the first round of the ECO stage fails its end gate on the clock slew of
   one clock gate (62.2 ps at SS against 60). The ECO stage now repeats its repair on its
-  own result when its end gate fails, up to three rounds (runs/27_rounds.rst). The second round met the clock slew and missed hold at FF by 1.0 ps; a third round is running on this machine. No sign-off stands for a clean build of main: `views/`, `runs/signoff.csv` and the figures below are of the build of fde3961. The ECO stage's end-gate items for `scan_en` and the fabric accept registers' clocks have not yet been seen failing on a bad input.
+  own result when its end gate fails, up to three rounds (runs/27_rounds.rst). On a clean build the second round met the clock slew and missed hold at FF by 1.0 ps, and the third passed its end gate (setup +12.9 ps at SS, hold +5.1 ps at FF). No sign-off stands for a clean build of main: `views/`, `runs/signoff.csv` and the figures below are of the build of fde3961. The ECO stage's end-gate items for `scan_en` and the fabric accept registers' clocks have not yet been seen failing on a bad input.
 - Also open: the release run (`make signoff` from a fresh clone of the release commit, then
   `signoff run signoff/sse.toml --release` alone on that build, which plants the release
   faults), and power recovery by resizing and R-flavour swaps (bounded at a few tenths of a
