@@ -10,8 +10,8 @@ in the chip.
 Figures marked *signed off* were measured by the sign-off command in the release run of
 commit 9aafe5b, release 1.0 (run record "Release run"), and the results of the hand-off
 checks and the comparison of the views in "Timing views" come from the same run. The
-section "Release 2.0" gives the block of release 2.0 as signed off on main at fde3961
-(run record "Release 2.0: head timer, FIFO flush and shift-mode timing"), whose release run
+section "Release 2.0" gives the block of release 2.0 as signed off on d4d063a
+(run record "Release 2.0: ECO rounds and the reset of the LOAD flag"), whose release run
 has not been made yet. The power table and the clock table further down are of the same
 block; the other power figures of "Power" (breakdown by kind of instance) are the closure
 block's (run record "Release 2.0: closure").
@@ -22,7 +22,7 @@ Release 2.0
 Release 2.0 is a new layout of the block, built from the RTL of release 1.1 with clock
 gates on every macro clock pin and on the idle register banks, with the head timer and the
 two-clock FIFO flush mended and ``scan_en`` left free in the shift mode. Its figures come
-from ``make signoff`` on fde3961 (``SIGNOFF PASS sse: 29 passed``). For the chip it changes
+from ``make signoff`` on d4d063a (``SIGNOFF PASS sse: 29 passed``). For the chip it changes
 the following:
 
 - Outline and pins: none. The die (349.92 x 90.72 um), the core, the 1,244 pins of the
@@ -30,15 +30,15 @@ the following:
   release 1.1: the abstract LEF is the same file as that of release 1.1 (compared byte for
   byte with ``views_eco1/sse_top.lef`` of 0424f66).
 - Registers and ports: none (interface specification).
-- Power: 56.10 mW on the workload (release 1.1: 180.1 mW), of which 15.66 mW in the standard
-  cells and the rest in the macros; 14.55 mW idle, with every clock running and no traffic,
+- Power: 56.11 mW on the workload (release 1.1: 180.1 mW), of which 15.67 mW in the standard
+  cells and the rest in the macros; 14.56 mW idle, with every clock running and no traffic,
   less the fixed macro figures (1.1: 148.12 mW). The macro figures are estimates: the
   abstract models' clock, read and write energies with the static power that the
   specification assumes. Static IR drop at that power is 1.19% on ``VDD`` and 1.04% on ``VSS``.
 - Clock insertion: the tree now runs through 134 clock gates and is deeper. The mean arrival
   at the port registers at SS is 322.1 ps for ``core_clk`` and 244.1 ps for ``link_clk`` by
   the clock table of that run (releases 1.0 to 1.1: 255.6 and 186.3 ps), and the sign-off's
-  port skew is 44.8 ps of 45.45 for ``core_clk`` at SS. A chip that balanced its clocks to the
+  port skew is 42.3 ps of 45.45 for ``core_clk`` at SS. A chip that balanced its clocks to the
   views of release 1.1 must balance them again to the views of 2.0.
 - Timing models: nearly every port's model moved by more than 3 ps against the views of
   release 1.1 (those committed with its release commit 0424f66), since the clock insertion
@@ -48,7 +48,7 @@ the following:
   the ``views_eco1/`` folder of a clone of 0424f66; without ``--by-bus`` it lists each port with
   its largest difference and the arc where it lies. The early models move alike. In the shift
   views ``scan_en`` now has setup arcs to all three clocks, since the shift mode no longer
-  holds it: at SS 663.9 ps (rise) to ``core_clk``, 718.7 ps to ``link_clk`` and 333.4 ps
+  holds it: at SS 660.1 ps (rise) to ``core_clk``, 714.9 ps to ``link_clk`` and 333.9 ps
   to ``ring_clk``, within the 909 ps that the test controller must keep (see "Timing views").
 
 .. code-block:: text
@@ -56,40 +56,40 @@ the following:
    ports more than 3.0 ps apart, by bus: count, smallest to largest difference (ps)
    ports             func_ff                  func_ss                  shift_ff                 shift_ss
    core_clk          1: +70.0 to +70.0        1: +123.6 to +123.6      1: +70.0 to +70.0        1: +123.6 to +123.6
-   core_rst_n        1: -41.5 to -41.5        1: -41.0 to -41.0        1: -126.0 to -126.0      1: -139.9 to -139.9
-   fab_cr_tile[*]    8: -35.7 to +5.4         8: +18.5 to +58.0        8: -35.7 to +5.4         8: +18.5 to +58.0
-   fab_cr_valid      1: +38.5 to +38.5        1: +62.9 to +62.9        1: +38.5 to +38.5        1: +62.9 to +62.9
-   fab_cr_vc         1: +4.6 to +4.6          1: +21.7 to +21.7        1: +4.6 to +4.6          1: +21.7 to +21.7
-   fab_rx_accept     1: +37.4 to +37.4        1: +58.8 to +58.8        1: +37.4 to +37.4        1: +58.8 to +58.8
+   core_rst_n        1: -41.6 to -41.6        1: -41.1 to -41.1        1: -125.9 to -125.9      1: -139.8 to -139.8
+   fab_cr_tile[*]    8: -35.7 to +5.3         8: +18.6 to +57.9        8: -35.7 to +5.3         8: +18.6 to +57.9
+   fab_cr_valid      1: +38.4 to +38.4        1: +62.8 to +62.8        1: +38.4 to +38.4        1: +62.8 to +62.8
+   fab_cr_vc         1: +4.7 to +4.7          1: +21.8 to +21.8        1: +4.7 to +4.7          1: +21.8 to +21.8
+   fab_rx_accept     1: +37.4 to +37.4        1: +58.7 to +58.7        1: +37.4 to +37.4        1: +58.7 to +58.7
    fab_rx_beat[*]    2: +11.8 to +36.8        2: +16.5 to +59.6        2: +11.8 to +36.8        2: +16.5 to +59.6
-   fab_rx_flit[*]    256: -71.2 to +45.2      256: -163.3 to +77.2     256: -71.2 to +45.2      256: -163.3 to +77.2
-   fab_rx_send       1: -44.8 to -44.8        1: -96.9 to -96.9        1: -44.8 to -44.8        1: -96.9 to -96.9
+   fab_rx_flit[*]    256: -71.1 to +45.2      256: -163.2 to +77.3     256: -71.1 to +45.2      256: -163.2 to +77.3
+   fab_rx_send       1: -44.8 to -44.8        1: -96.8 to -96.8        1: -44.8 to -44.8        1: -96.8 to -96.8
    fab_rx_src[*]     8: -38.5 to +39.3        8: -66.8 to +62.9        8: -38.5 to +39.3        8: -66.8 to +62.9
-   fab_rx_tag[*]     5: +18.6 to +30.0        5: +28.5 to +48.0        5: +18.6 to +30.0        5: +28.5 to +48.0
-   fab_tx_accept[*]  2: -25.9 to +45.9        2: -69.2 to +75.6        2: -25.9 to +45.9        2: -69.2 to +75.6
-   fab_tx_flit[*]    244: -32.9 to +79.5      253: -47.9 to +148.1     244: -32.9 to +79.5      253: -47.9 to +148.1
-   fab_tx_send[*]    2: -48.9 to +51.5        2: -92.2 to +97.1        2: -48.9 to +51.5        2: -92.2 to +97.1
+   fab_rx_tag[*]     5: +18.6 to +30.0        5: +28.4 to +48.0        5: +18.6 to +30.0        5: +28.4 to +48.0
+   fab_tx_accept[*]  2: -25.9 to +45.9        2: -69.0 to +75.6        2: -25.9 to +45.9        2: -69.0 to +75.6
+   fab_tx_flit[*]    243: -33.0 to +79.4      253: -47.9 to +148.0     243: -33.0 to +79.4      253: -47.9 to +148.0
+   fab_tx_send[*]    2: -49.0 to +51.5        2: -92.3 to +96.7        2: -49.0 to +51.5        2: -92.3 to +96.7
    link_clk          1: +89.4 to +89.4        1: +143.3 to +143.3      1: +89.4 to +89.4        1: +143.3 to +143.3
-   link_rst_n        1: -99.0 to -99.0        1: -146.3 to -146.3      1: -72.0 to -72.0        1: -86.7 to -86.7
+   link_rst_n        1: -99.0 to -99.0        1: -146.3 to -146.3      1: -72.0 to -72.0        1: -86.6 to -86.6
    phy_rx_data[*]    249: -41.2 to +46.3      256: -70.6 to +81.0      249: -41.2 to +46.3      256: -70.6 to +81.0
-   phy_rx_ready      1: +113.3 to +113.3      1: +175.6 to +175.6      1: +26.1 to +26.1        1: +33.1 to +33.1
+   phy_rx_ready      1: +113.3 to +113.3      1: +175.7 to +175.7      1: +26.1 to +26.1        1: +33.1 to +33.1
    phy_rx_sop        1: +42.0 to +42.0        1: +68.3 to +68.3        1: +42.0 to +42.0        1: +68.3 to +68.3
    phy_rx_valid      1: -49.3 to -49.3        1: -88.9 to -88.9        1: -49.3 to -49.3        1: -88.9 to -88.9
    phy_tx_beat[*]    2: +17.8 to +19.1        2: +35.4 to +37.8        2: +17.8 to +19.1        2: +35.4 to +37.8
    phy_tx_data[*]    236: -17.3 to +86.1      256: -24.6 to +137.1     236: -17.3 to +86.1      256: -24.6 to +137.1
    phy_tx_ready      1: -75.6 to -75.6        1: -29.7 to -29.7        1: -75.6 to -75.6        1: -29.7 to -29.7
-   phy_tx_seq[*]     8: +18.2 to +37.3        8: +35.3 to +61.3        8: +18.2 to +37.3        8: +35.3 to +61.3
+   phy_tx_seq[*]     8: +18.2 to +37.2        8: +35.3 to +61.3        8: +18.2 to +37.2        8: +35.3 to +61.3
    phy_tx_valid      1: +40.2 to +40.2        1: +62.9 to +62.9        1: +40.2 to +40.2        1: +62.9 to +62.9
    ring_clk          1: +26.7 to +26.7        1: +49.4 to +49.4        1: +26.7 to +26.7        1: +49.4 to +49.4
    ring_in_data[*]   61: -21.5 to +41.4       64: -38.8 to +75.0       61: -21.5 to +41.4       64: -38.8 to +75.0
    ring_in_ready     1: +43.1 to +43.1        1: +84.6 to +84.6        1: +18.1 to +18.1        1: +31.2 to +31.2
-   ring_in_valid     1: -74.1 to -74.1        1: -158.1 to -158.1      1: -74.1 to -74.1        1: -158.1 to -158.1
-   ring_out_data[*]  58: -14.1 to +43.1       61: -28.4 to +77.4       58: -14.1 to +43.1       61: -28.4 to +77.4
+   ring_in_valid     1: -74.1 to -74.1        1: -158.2 to -158.2      1: -74.1 to -74.1        1: -158.2 to -158.2
+   ring_out_data[*]  58: -14.1 to +43.1       61: -28.4 to +77.3       58: -14.1 to +43.1       61: -28.4 to +77.3
    ring_out_ready    1: +18.0 to +18.0        1: +28.6 to +28.6        1: +18.0 to +18.0        1: +28.6 to +28.6
    ring_out_valid    1: +22.9 to +22.9        1: +37.3 to +37.3        1: +22.9 to +22.9        1: +37.3 to +37.3
    ring_rst_n        1: -18.4 to -18.4        1: -32.7 to -32.7        1: -56.2 to -56.2        1: -119.7 to -119.7
    scan_in[*]        16: -66.3 to +78.2       16: -100.8 to +106.9     16: -66.3 to +78.2       16: -100.8 to +106.9
-   scan_out[*]       0                        0                        16: -19.6 to +82.2       16: +4.4 to +126.1
+   scan_out[*]       0                        0                        16: -19.6 to +82.2       16: +4.4 to +126.2
    func_ff: 0 ports whose arcs differ in kind or shape
    func_ss: 0 ports whose arcs differ in kind or shape
    shift_ff: 1 ports whose arcs differ in kind or shape (scan_en)
@@ -438,13 +438,13 @@ chip connects to them over their length.
      - 1.04% (release 1.1: 1.54%)
    * - power in the workload
      - at most 126.0 mW
-     - 56.10 mW (release 1.1: 180.1 mW)
+     - 56.11 mW (release 1.1: 180.1 mW)
    * - power in the standard cells on the workload
      - at most 24.7 mW
-     - 15.66 mW (release 1.1: 27.4 mW)
+     - 15.67 mW (release 1.1: 27.4 mW)
    * - idle power, fixed macro figures not added
      - at most 37.03 mW (``make check-idle``)
-     - 14.55 mW (release 1.1: 148.12 mW)
+     - 14.56 mW (release 1.1: 148.12 mW)
 
 The static drop is computed at the workload's power with each supply fed over its M7
 pins, and with the static power that the specification assumes for the memories: 1.5 mW
@@ -482,9 +482,9 @@ edge under the functional constraints, measured on the routed block with the flo
 parasitics, one corner in each session (``make clock-ports``, which writes
 ``build/sse/reports/clock_ports.txt``). Skew is the spread between the earliest and latest
 clock pin of a row. Sign-off reports the skew at the port registers only, with its own choice of them: on
-the block of release 2.0, 44.8 ps of 45.45 ps for ``core_clk`` at SS (its worst figure).
-The table is that of the block of release 2.0 signed off on fde3961 (run record "Release
-2.0: head timer, FIFO flush and shift-mode timing", ``build/sse/reports/clock_ports.txt``);
+the block of release 2.0, 42.3 ps of 45.45 ps for ``core_clk`` at SS (its worst figure).
+The table is that of the block of release 2.0 signed off on d4d063a (run record "Release
+2.0: ECO rounds and the reset of the LOAD flag", ``build/sse/reports/clock_ports.txt``);
 the script chooses its port registers in its own way, and its ``link_clk`` spread (159.0 ps
 at SS) is far wider than the sign-off's limit of 50 ps, which that check meets; which
 registers make the difference was not traced.
@@ -492,19 +492,19 @@ registers make the difference was not traced.
 .. code-block:: text
 
    clock     corner sinks           count   min_ps  mean_ps   max_ps  skew_ps
-   core_clk  ss     port registers    912    298.6    322.1    349.1     50.5
-   core_clk  ss     macros             34    275.1    356.8    416.7    141.6
+   core_clk  ss     port registers    912    298.5    322.1    349.1     50.6
+   core_clk  ss     macros             34    275.1    356.9    416.7    141.6
    link_clk  ss     port registers    531    119.5    244.1    278.6    159.0
    link_clk  ss     macros              8    170.1    304.4    374.3    204.2
    ring_clk  ss     port registers     73     55.0    113.7    118.7     63.8
-   core_clk  tt     port registers    912    223.0    241.3    267.4     44.4
-   core_clk  tt     macros             34    199.7    262.0    314.7    115.0
+   core_clk  tt     port registers    912    222.9    241.3    267.4     44.5
+   core_clk  tt     macros             34    199.7    262.1    314.7    115.0
    link_clk  tt     port registers    531     89.7    182.7    209.8    120.1
    link_clk  tt     macros              8    124.6    227.4    284.8    160.2
    ring_clk  tt     port registers     73     41.1     84.5     88.3     47.2
-   core_clk  ff     port registers    912    179.8    195.9    222.2     42.3
+   core_clk  ff     port registers    912    179.7    195.9    222.2     42.4
    core_clk  ff     macros             34    157.6    209.3    260.8    103.2
-   link_clk  ff     port registers    531     74.2    149.6    174.1    100.0
+   link_clk  ff     port registers    531     74.2    149.6    174.1     99.9
    link_clk  ff     macros              8    100.4    186.0    236.8    136.4
    ring_clk  ff     port registers     73     33.1     67.9     71.1     37.9
 

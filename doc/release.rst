@@ -31,11 +31,15 @@ again. The shift mode no longer holds ``scan_en`` at 1, so the registers behind 
 gates are timed in it, and ``scan_en`` is bounded from the port by one core period. The
 closure block therefore no longer stands for main. A new layout of the mended RTL, with an
 ECO stage that resizes slow clock leaves, sizes ``scan_en``'s buffers to the shift mode's
-bound and holds the fabric accept registers' clocks near the mean, was signed off:
-``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` on a clean checkout of fde3961 gave
-``SIGNOFF PASS sse: 29 passed`` with every own script passing (setup +5.7 ps, hold +3.8 ps,
-56.10 mW, 15.66 mW in cells); ``views/``, ``runs/signoff.csv`` and the integration notes'
-"Release 2.0" are of that block.
+bound and holds the fabric accept registers' clocks near the mean, was signed off on
+fde3961, but a clean build does not give that block: its first ECO round fails on the clock
+slew of one clock gate. The ECO stage now repeats its repair on its own result, up to three
+rounds, and the block of a clean build passed its third round (run record "Release 2.0: ECO
+rounds and the reset of the LOAD flag"). ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record
+signoff`` on a clean checkout of d4d063a with that build gave ``SIGNOFF PASS sse: 29
+passed`` with every own script passing (setup +12.9 ps, hold +5.1 ps, 56.11 mW, 15.67 mW in
+cells); ``views/``, ``runs/signoff.csv`` and the integration notes' "Release 2.0" are of
+that block.
 
 Release 2.0 is not yet released. Its release run is ``make -j3 THREADS=4 signoff`` from a
 fresh clone of the release commit, with an empty ``build/`` and without ``--record``, and

@@ -147,10 +147,68 @@ registered event steps of the counters) are probably not tested either, since no
 the block in the cycle of their event; this was reasoned, not tried. The bench prints its
 error times in picoseconds with the unit "ns".
 
+Sign-off
+--------
+
+The final, layout stream and views stages ran on that database, and the views were
+committed (d4d063a). The abstract LEF is unchanged. Against the views of fde3961, three to
+five ports of each Liberty view moved by more than 1 ps, none in the shape of its arcs
+(``scripts/views_diff.py --floor 1``); the largest is ``fab_tx_flit[231]``, +5.1 ps at SS,
+whose output buffer the ECO stage moves to its pin. ``make -j3 THREADS=4
+SIGNOFF_FLAGS=--record signoff`` on a clean checkout of d4d063a with that build (no stage ran
+again):
+
+.. code-block:: text
+
+   SIGNOFF PASS sse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: bench_compare_beats_per_kcycle=969 bench_cycles=22575 synth_cells=55281 die_area_um2=31745 core_area_um2=29860 cell_area_um2=9922.6 wire_length_um=6.0115e+05 power_mw=56.11 period_ns=0.909 setup_slack_ns=0.012896 hold_slack_ns=0.005054 timed_endpoints=61020 exceptions=14 excepted_endpoints=26718 max_delays_ns=0.909 cell_power_mw=15.669
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fde3961 (earlier build)
+     - d4d063a (clean build)
+   * - setup at SS
+     - +5.7 ps
+     - +12.9 ps
+   * - hold at FF
+     - +3.8 ps
+     - +5.1 ps
+   * - port skew, ``core_clk`` at SS (limit 45.45 ps)
+     - 44.8 ps
+     - 42.3 ps
+   * - clock slew at TT (limit 60 ps)
+     - 46.8 ps
+     - 46.8 ps
+   * - ``scan_en`` inside the shift bound at SS (ECO end gate)
+     - 40.1 ps
+     - 44.2 ps
+   * - power on the workload, in the cells
+     - 56.10 mW, 15.66 mW
+     - 56.11 mW, 15.67 mW
+   * - idle power
+     - 14.55 mW
+     - 14.56 mW
+   * - final utilization
+     - 55.48%
+     - 55.49%
+
+From its report: IR drop 1.19% on ``VDD`` and 1.04% on ``VSS``, DRC 0 over 258 rules, LVS 7
+of 7, ``slack`` 36 of 36 items, gatesim 24 of 24, bench 17 of 17, coverage 973 of 973
+lines and 412 of 412 branches, mutants 28 of 30 and 19 of 20. Own scripts, all PASS: xcheck
+0 of 7 on the RTL and both netlists; scan shift 0 of 16 chains failing, 3,195 bits; latency;
+SLVT 1.2%; grid 15.5 / 12.4%; GDS layers 0; pin order 1,242 pins; utilization 47.11 /
+55.49%; views 8 views, 1,242 ports within 3 ps; abstract 1,244 pins; idle 14.56 mW (bound
+37.03); constraints read back 0 differ in both modes; hand-off manifest 18 files, commit
+d4d063a, tree clean. ``runs/signoff.csv`` holds the run's figures and no longer the rows of
+``sse_eco1``, the ECO block of release 1.1 that main does not build.
+
 Not done
 --------
 
-The views, ``make signoff`` and the record of the new block; ``make check-eco-gate`` and the
-bad-input checks of the ECO gate on it. The end gate's items for ``scan_en`` and the fabric
-accept registers' clocks have still not been seen failing on a bad input, and the third
-round has not been seen failing its own end gate.
+A build of main from an empty ``build/`` end to end, since the first two rounds ran under the
+two-round recipe and the third by hand. ``make check-eco-gate`` and the bad-input checks of
+the ECO gate on this block. The end gate's items for ``scan_en`` and the fabric accept
+registers' clocks have still not been seen failing on a bad input, and no third round has
+been seen failing its own end gate. The release run, its faults and the power recovery.

@@ -284,11 +284,11 @@ Runs
      - 0 over 258 rules
      - 9,919
    * - :doc:`27_rounds`
-     - 3437f67 (clean build), 0371cd9 (ECO rounds), 48b1466 (bench)
-     - clean build to the ECO stage; first round fails on clock slew 62.2 ps (as on the failed checkout), second on hold -1.0 ps (FF) after a leaf split, third passes; bench case for the reset of the LOAD flag
+     - 3437f67 (clean build), 0371cd9 (ECO rounds), 48b1466 (bench), d4d063a (views, record)
+     - clean build; ECO first round fails on clock slew 62.2 ps (as on the failed checkout), second on hold -1.0 ps (FF) after a leaf split, third passes; make signoff: SIGNOFF PASS, 29 passed, every own script passing; bench case for the reset of the LOAD flag
      - +12.9 ps
      - 0
      - +5.1 ps
      - 0
-     - 0 router markers
-     - not read
+     - 0 over 258 rules
+     - 9,923
