@@ -207,8 +207,10 @@ d4d063a, tree clean. ``runs/signoff.csv`` holds the run's figures and no longer 
 Not done
 --------
 
-A build of main from an empty ``build/`` end to end, since the first two rounds ran under the
-two-round recipe and the third by hand. ``make check-eco-gate`` and the bad-input checks of
-the ECO gate on this block. The end gate's items for ``scan_en`` and the fabric accept
+``make check-eco-gate`` on this block passed: the end gate alone, on a copy of the third
+round's database with the extraction that round started from, printed the figures of the
+third round's log. Not run: a build of main from an empty ``build/`` end to end, since the
+first two rounds ran under the two-round recipe and the third by hand, and the bad-input
+checks of the ECO gate on this block. The end gate's items for ``scan_en`` and the fabric accept
 registers' clocks have still not been seen failing on a bad input, and no third round has
 been seen failing its own end gate. The release run, its faults and the power recovery.
